@@ -179,11 +179,28 @@ module desc_table
     assign id[e]       = entry_id;
     assign deadline[e] = entry_deadline;
 
+    // The flag is a register of its own in each entry, because a reader
+    // that flattens a one-bit unpacked array may number its bits in the
+    // opposite order, and the RTL comparison then pairs each flag with the
+    // mirrored entry.
+    logic entry_expired;
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        state[e]   <= FREE;
-        expired[e] <= 1'b0;
-        slot[e]    <= '0;
+        entry_expired <= 1'b0;
+      end else if (insert_sel[e]) begin
+        entry_expired <= 1'b0;
+      end else if (visited && occupied && late) begin
+        entry_expired <= 1'b1;
+      end
+    end
+
+    assign expired[e] = entry_expired;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        state[e] <= FREE;
+        slot[e]  <= '0;
       end else begin
         if (insert_sel[e]) begin
           state[e] <= WAITING;
@@ -193,12 +210,6 @@ module desc_table
           state[e] <= STORED;
         end else if (dispatch_clear[e] || (retire && visited)) begin
           state[e] <= FREE;
-        end
-
-        if (insert_sel[e]) begin
-          expired[e] <= 1'b0;
-        end else if (visited && occupied && late) begin
-          expired[e] <= 1'b1;
         end
 
         if (bind_sel[e]) begin
