@@ -19,7 +19,7 @@ foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
   }]
 }
 read_sdc constraints/$level.sdc
-source $platform/setRC.tcl
+wire_values
 
 set faults {}
 set block [ord::get_db_block]

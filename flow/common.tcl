@@ -38,6 +38,23 @@ foreach file $liberty_files {
   read_liberty $file
 }
 
+# Wire and cut values
+# The platform's wire values also set every cut's resistance in the
+# database, to a tenth of what the technology LEF gives (2 against 20 ohm a
+# Via1 cut). Estimates and extraction both read the database, and sign-off
+# extracts with the LEF's values, so those are put back after the platform's.
+proc wire_values {} {
+  source $::platform/setRC.tcl
+  set file [open $::platform/lef/sg13g2_tech.lef]
+  set text [read $file]
+  close $file
+  foreach {all layer body} [regexp -all -inline {LAYER (\S+)\s+TYPE\s+CUT\s*;(.*?)END \1} $text] {
+    if {[regexp {RESISTANCE\s+([0-9.eE+-]+)} $body -> ohms]} {
+      [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+  }
+}
+
 # Scan twins of the flops that synthesis maps
 set scan_twins {
   sg13g2_dfrbp_1    sg13g2_sdfrbp_1

@@ -7,7 +7,7 @@ source [file dirname [info script]]/common.tcl
 read_db $results/6_cts.odb
 read_modes $timing_corners
 reread_modes
-source $platform/setRC.tcl
+wire_values
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 

@@ -13,7 +13,7 @@ read_db $results/9_eco.odb
 set ::clock_tree_built 1
 read_sdc constraints/$level.sdc
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
+wire_values
 set_extraction_rules_file $platform/rcx_patterns.rules
 extract_parasitics -for_timing
 
