@@ -55,5 +55,10 @@ if missing:
 for cell in layout.top_cells():
     if cell.name != top:
         cell.prune_cell()
-layout.write(out)
+
+# Without time stamps the same database gives the same bytes, and sign-off
+# recognises a lane GDS that it has already judged by its content.
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(out, save)
 print("GDS merge: wrote %s with %d cells" % (out, layout.cells()))
