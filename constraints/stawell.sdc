@@ -149,6 +149,14 @@ if {$mode ne "scan_shift"} {
   set resets [get_ports {dsp_rst_n hresetn}]
   set_max_delay -ignore_clock_latency $dsp_period -from $resets
   set_false_path -hold -from $resets
+
+  # The lane's timing view takes the lane's own clock insertion delay (up to
+  # 1.1 ns at the slow corner) off the recovery check at its rst_n pin, a
+  # credit that a maximum delay ignoring clock latency must not give. The
+  # reset into each lane is therefore held to that much less.
+  set lane_insertion 1.2
+  set_max_delay -ignore_clock_latency [expr {$dsp_period - $lane_insertion}] \
+    -from $resets -to [get_pins u_lane*/rst_n]
 } else {
   set_input_delay {*}$dsp_outside -max $stream_budget [get_ports dsp_rst_n]
   set_input_delay {*}$dsp_outside -min 0.0            [get_ports dsp_rst_n]
