@@ -33,13 +33,13 @@ include tools/flow.mk
 
 .PHONY: all ci ci-flow bench-signoff equivalence early floorplan-check pictures power-sources \
         synth-lane floorplan-lane place-lane route-lane lane-views \
-        synth-top floorplan-top place-top route-top signoff clean-flow FORCE
+        synth-top floorplan-top place-top route-top views-top equivalence-top signoff clean-flow FORCE
 
 all: route-lane route-top
 
 # Each step runs even when an earlier one failed, and the last line counts
 # them.
-CI_STEPS := bench-lane bench-top ci-flow equivalence early floorplan-check own-tests
+CI_STEPS := bench-lane bench-top ci-flow equivalence equivalence-top early floorplan-check own-tests
 
 ci:
 	@passed=0; failed=0; \
@@ -115,6 +115,19 @@ $(TOP)/3_grid.odb: $(TOP)/2_scan.odb flow/grid_top.tcl
 
 $(TOP)/7_groute.odb: flow/block_diodes.tcl
 
+# Hand-off views of the top from its routed database, one corner a session
+VIEWS := $(TOP)/views
+views-top: $(VIEWS)/stawell.lef $(VIEWS)/stawell_pins.rst
+
+$(VIEWS)/stawell.lef: $(TOP)/9_eco.odb $(LANE)/stawell_lane.lef flow/views_top.tcl constraints/stawell.sdc $(FLOW_COMMON)
+	@mkdir -p $(VIEWS)
+	$(foreach corner,fast typ slow,CORNER=$(corner) SDC_NO_DRIVERS=1 VIEWS_OUT=$(VIEWS) \
+	  $(call layout,stawell,flow/views_top.tcl,$(VIEWS)/views_$(corner).log) &&) true
+
+$(VIEWS)/stawell_pins.rst: $(TOP)/final.def scripts/pin_order.py
+	@mkdir -p $(VIEWS)
+	python3 scripts/pin_order.py $< $@
+
 $(TOP)/final.gds: $(TOP)/final.def $(LANE)/final.gds $(LANE)/stawell_lane.lef flow/gds_merge.py
 	$(call gds_merge,stawell,$(KIT_LEFS) $(LANE)/stawell_lane.lef,$(KIT_GDS) $(LANE)/final.gds)
 
@@ -177,6 +190,10 @@ ci-flow: $(LANE)/4_gplace.def
 equivalence: $(LANE)/4_gplace.def
 	$(call equivalence,stawell_lane,$(WORK)/equivalence_lane,$(LANE)/4_gplace.v,$(LANE_RTL),,$(LANE)/stages)
 
+# The top's synthesized netlist against the RTL, the lanes as black boxes
+equivalence-top: $(TOP)/synth.v
+	$(call equivalence,stawell,$(WORK)/equivalence_top,$(TOP)/synth.v,$(TOP_RTL),stawell_lane,$(TOP)/stages)
+
 early: $(LANE)/4_gplace.def $(LANE)/stawell_lane.lef $(TOP)/synth.v
 	signoff run signoff/stawell_lane.toml --early $(LANE)/4_gplace.def
 	signoff run signoff/stawell.toml --early $(TOP)/synth.v
@@ -201,10 +218,10 @@ endef
 bench-signoff: bench-lane bench-top
 
 bench-lane:
-	signoff run signoff/stawell_lane.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/ci_stawell_lane
+	signoff run signoff/stawell_lane.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci_stawell_lane
 
 bench-top:
-	signoff run signoff/stawell.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/ci_stawell
+	signoff run signoff/stawell.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci_stawell
 
 # Own simulations that fit in CI; the time-base wrap takes 13 minutes and
 # runs in test-long
@@ -217,7 +234,7 @@ test-long: sim-wrap
 # --record.
 SIGNOFF_FLAGS ?=
 
-signoff: $(LANE)/final.gds $(TOP)/final.gds
+signoff: $(LANE)/final.gds $(TOP)/final.gds views-top
 	signoff run signoff/stawell_lane.toml -j $(THREADS) $(SIGNOFF_FLAGS) > build/stawell_lane/signoff.log 2>&1; \
 	  lane=$$?; tail -1 build/stawell_lane/signoff.log; \
 	  signoff run signoff/stawell.toml -j $(THREADS) $(SIGNOFF_FLAGS) > build/stawell/signoff.log 2>&1; \

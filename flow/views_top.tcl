@@ -1,0 +1,61 @@
+# ============================================================================
+# views_top.tcl : hand-off views of the top for one corner
+# ============================================================================
+
+# As for the lane, each corner's timing model is written in a session of its
+# own, from constraints without port drivers (SDC_NO_DRIVERS=1).
+
+source [file dirname [info script]]/common.tcl
+
+set views $::env(VIEWS_OUT)
+file mkdir $views
+
+# A missing lane view would leave the lanes untimed in the model.
+if {![file exists $::env(LANE_VIEWS)/stawell_lane_$corner.lib]} {
+  error "views_top: no lane timing view for corner $corner in $::env(LANE_VIEWS)"
+}
+
+read_db $results/9_eco.odb
+set ::clock_tree_built 1
+read_sdc constraints/$level.sdc
+set_propagated_clock [all_clocks]
+wire_values
+set_extraction_rules_file $platform/rcx_patterns.rules
+
+# Timing model
+extract_parasitics -for_timing
+report_clock_latency -digits 3
+write_timing_model -library_name stawell_$corner -cell_name stawell $views/stawell_$corner.lib
+
+if {$corner eq "slow"} {
+  # Abstract
+  write_abstract_lef -bloat_occupied_layers $views/stawell.lef
+
+  # Netlist
+  # Fill cells have no signal pins and stay out of the netlist. Antenna
+  # cells and ties stay, so that it matches the layout.
+  set fill_masters {}
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      if {[$master isFiller]} {
+        lappend fill_masters [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $fill_masters $views/stawell.v
+
+  # Parasitics
+  # The kit's extraction rules hold one model, so the slow session writes
+  # the only SPEF, with its couplings.
+  extract_parasitics
+  write_spef $views/stawell_$corner.spef
+
+  # Constraints
+  # One file a mode, written flat, with the port budgets as numbers
+  foreach mode $timing_modes {
+    set ::env(SIGNOFF_MODE) $mode
+    read_sdc -mode $mode constraints/$level.sdc
+    write_sdc -mode $mode -map_hpins $views/stawell_$mode.sdc
+  }
+  unset ::env(SIGNOFF_MODE)
+}
