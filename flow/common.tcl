@@ -46,12 +46,57 @@ foreach file $liberty_files {
 proc wire_values {} {
   source $::platform/setRC.tcl
   set file [open $::platform/lef/sg13g2_tech.lef]
-  set text [read $file]
-  close $file
-  foreach {all layer body} [regexp -all -inline {LAYER (\S+)\s+TYPE\s+CUT\s*;(.*?)END \1} $text] {
-    if {[regexp {RESISTANCE\s+([0-9.eE+-]+)} $body -> ohms]} {
-      [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  set layer ""
+  set cut 0
+  while {[gets $file line] >= 0} {
+    set words [regexp -all -inline {\S+} [regsub {#.*} $line ""]]
+    switch -- [lindex $words 0] {
+      LAYER      { set layer [lindex $words 1]; set cut 0 }
+      TYPE       { set cut [string match CUT* [lindex $words end-1][lindex $words end]] }
+      RESISTANCE {
+        if {$cut && $layer ne ""} {
+          [[ord::get_db_tech] findLayer $layer] setResistance [lindex $words end-1]
+        }
+      }
+      END        { set layer "" }
     }
+  }
+  close $file
+}
+
+# Extracted parasitics at each corner
+# Sign-off times the slow corner with the extracted capacitance raised by
+# 12% and the fast corner with it lowered by 12% (max and min RC), so each
+# corner reads a copy of the SPEF with that capacitance unit. Without it the
+# flow read the top's worst path 0.6 ns better than sign-off did.
+set cap_scale {slow 1.12 typ 1.0 fast 0.88}
+
+proc extracted_parasitics {} {
+  extract_parasitics -for_timing
+  set spef $::results/extracted_$::corner.spef
+  write_spef $spef
+  foreach {corner scale} $::cap_scale {
+    set in  [open $spef]
+    set out [open $::results/extracted_${::corner}_$corner.spef w]
+    while {[gets $in line] >= 0} {
+      if {[string match {[*]C_UNIT *} $line]} {
+        puts $out "*C_UNIT $scale PF"
+        break
+      }
+      puts $out $line
+    }
+    fcopy $in $out
+    close $in
+    close $out
+  }
+  if {[llength [sta::scenes]] > 1} {
+    foreach scene [sta::scenes] {
+      set name [$scene name]
+      set corner [lindex [split $name _] end]
+      read_spef -corner $name $::results/extracted_${::corner}_$corner.spef
+    }
+  } else {
+    read_spef $::results/extracted_${::corner}_$::corner.spef
   }
 }
 

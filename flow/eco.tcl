@@ -21,7 +21,7 @@ foreach {layer share} $routing_adjustments {
 
 # Detailed routing lengthens some long nets past what the global routes
 # promised, so the last misses are mended here on the extracted layout.
-extract_parasitics -for_timing
+extracted_parasitics
 report_scenes
 
 remove_fillers
@@ -51,7 +51,7 @@ detailed_route -check_only -output_drc $results/9_eco_check.rpt
 check_antennas -report_file $results/9_eco_antenna.rpt
 check_wiring
 
-extract_parasitics -for_timing
+extracted_parasitics
 report_design_area
 report_scenes
 report_tns -digits 3

@@ -40,7 +40,7 @@ check_antennas -report_file $results/8_route_antenna.rpt
 check_wiring
 
 set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics -for_timing
+extracted_parasitics
 report_design_area
 report_scenes
 report_tns -digits 3

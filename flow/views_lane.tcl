@@ -15,7 +15,7 @@ read_sdc constraints/$level.sdc
 set_propagated_clock [all_clocks]
 wire_values
 set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics -for_timing
+extracted_parasitics
 
 report_clock_latency -digits 3
 write_timing_model -library_name stawell_lane_$corner -cell_name stawell_lane $results/stawell_lane_$corner.lib

@@ -23,7 +23,7 @@ wire_values
 set_extraction_rules_file $platform/rcx_patterns.rules
 
 # Timing model
-extract_parasitics -for_timing
+extracted_parasitics
 report_clock_latency -digits 3
 write_timing_model -library_name stawell_$corner -cell_name stawell $views/stawell_$corner.lib
 
