@@ -452,10 +452,11 @@ registers read 0.
 - ``STATUS`` stored windows counts table entries in the stored state, so
   windows of the running batch are not counted while they are read out.
 - ``STATUS.STEP`` follows the batch step codes of section 5.3, with 0 while
-  no batch runs, and ``STATUS.STAGE`` the transform stage within the step. ``STAGE`` is counted
-by the batch sequencer and can differ from the lane's own stage for a few
-cycles at a stage boundary. ``TPL_READY`` is
-  high when ``TPL_LOAD`` is 1 and no batch is running.
+  no batch runs, and ``STATUS.STAGE`` gives the transform stage within the
+  step (0 to 8 in steps 3 to 9, and 0 in every other step and while no
+  batch runs). ``STAGE`` is counted by the batch sequencer and can differ
+  from the lane's own stage for a few cycles at a stage boundary.
+  ``TPL_READY`` is high when ``TPL_LOAD`` is 1 and no batch is running.
 - Setting ``TPL_LOAD`` holds dispatch after the running batch.
 - A write to ``POWER`` with bit 0 or bit 1 at 1 while a batch is running
   ends with ERROR and has no effect.

@@ -574,7 +574,7 @@ module stawell_tb;
   task automatic reg_expect(logic [15:0] address, logic [31:0] expected, logic [31:0] mask, string what);
     logic [31:0] value;
     reg_read(address, value);
-    if ((value & mask) != (expected & mask))
+    if ((value & mask) !== (expected & mask))
       fail($sformatf("%s: register %04h reads %08h, expected %08h under mask %08h", what, address, value,
                      expected, mask));
   endtask
@@ -692,6 +692,8 @@ module stawell_tb;
       fail($sformatf("STATUS has STEP %0d while busy", step));
     if (step >= 3 && step <= 9 && stage > 8)
       fail($sformatf("STATUS has STAGE %0d in step %0d", stage, step));
+    if ((step < 3 || step > 9) && stage != 0)
+      fail($sformatf("STATUS has STAGE %0d outside a transform, in step %0d", stage, step));
     if ($realtime - ctrl_changed_ns > 64.0 * hclk_period && value[1] != (ctrl_shadow[1] && !busy))
       fail($sformatf("STATUS.TPL_READY is %b with TPL_LOAD %b and BUSY %b", value[1], ctrl_shadow[1], busy));
     if (!dsp_rst_n || model.now < 64 || model.changed_at >= model.now - (dsp_cycle - start_cycle) - 64)

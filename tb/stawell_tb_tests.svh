@@ -76,6 +76,23 @@
                      per_candidate[0], per_candidate[1], per_candidate[2], rate_below, rate_above));
   endfunction
 
+  // Full-scale pairs of opposite sign at positions 64 to 67 and 320 to 323,
+  // near a twiddle of 45 degrees, drive the twiddled difference of the first
+  // forward stage past full scale, both ways in each part.
+  function automatic burst_window saturating_window(int kind);
+    burst_window window;
+    int          first_re [4] = '{32767, -32768, -32768, 32767};
+    int          first_im [4] = '{32767, -32768, 32767, -32768};
+    window = new_window(kind);
+    for (int i = 0; i < 4; i++) begin
+      window.samples.re[64 + i]  = first_re[i];
+      window.samples.im[64 + i]  = first_im[i];
+      window.samples.re[320 + i] = -1 - first_re[i];
+      window.samples.im[320 + i] = -1 - first_im[i];
+    end
+    return window;
+  endfunction
+
   int shared_loads = 0;
   int shared_loads_arriving = 0;
 
@@ -344,8 +361,10 @@
 
     bring_up(1'b1, 1'b1);
     ready_mode = READY_LOW;
+
+    // Identifier 0 is as good as any other, and no other run reaches it.
     for (int i = 0; i < LANES; i++) begin
-      ids[i] = fresh_id();
+      ids[i] = i == 0 ? 0 : fresh_id();
       burst(ids[i], 1500000 + 10000 * i + choice.below(5000));
     end
     waiting = fresh_id();
@@ -397,8 +416,20 @@
     if (result_words[earlier + LANES] != result_word(ST_REJECTED, waiting, 0, 0, 0, 0))
       fail($sformatf("the report after the estimates is %s", describe_word(result_words[earlier + LANES])));
 
+    // Identifiers used again: one whose burst left at dispatch, and one whose
+    // first window is still stored. Only a waiting entry rejects its identifier.
+    reg_write(REG_CTRL, 32'h1);
     void'(send_window(waiting, null));
+    void'(announce(ids[1], far_deadline()));
+    void'(send_window(ids[1], null));
+    wait_stored(2, 5000);
+    void'(announce(waiting, far_deadline()));
+    void'(send_window(waiting, null));
+    wait_stored(3, 5000);
+    reg_write(REG_CTRL, 32'h0);
     wait_drained(60000);
+    if (model.reject_count != 2)
+      fail("the scenario did not reject exactly twice");
     check_counters("after the rejection during the decision");
     check_outcomes(1'b1);
   endtask
@@ -753,13 +784,13 @@
     clear_bist_trace();
     reg_write(REG_MBIST_CTRL, 32'h0);
     reg_read(REG_MBIST_STATUS, value);
-    if (value[1])
+    if (value[1] !== 1'b0)
       fail($sformatf("%s: a write of 0 to MBIST_CTRL started BIST", what));
     reg_write(REG_MBIST_CTRL, 32'h1);
     model.set_test(1'b1, 1'b1);
     start = dsp_cycle;
     reg_read(REG_MBIST_STATUS, value);
-    if (value[1:0] != 2'b10)
+    if (value[1:0] !== 2'b10)
       fail($sformatf("%s: MBIST_STATUS is %08h just after the start", what, value));
     reg_write(REG_MBIST_CTRL, 32'h1, RESP_ERROR);
     reg_expect(REG_MBIST_CTRL, 32'h0, 32'hFFFF_FFFF, "MBIST_CTRL reads 0");
@@ -779,7 +810,8 @@
     note($sformatf("%s: MBIST_STATUS %08h after %0d cycles", what, value, dsp_cycle - start));
     if (dsp_cycle - start < BIST_CYCLES_MIN || dsp_cycle - start > BIST_CYCLES_MAX)
       fail($sformatf("%s: memory BIST took %0d cycles", what, dsp_cycle - start));
-    if (value[1] || value[2] != (expected != 0) || value[26:8] != expected || value[7:3] != 0 || value[31:27] != 0)
+    // Four-state compare, so that an unknown bit fails
+    if (value !== {5'd0, expected, 5'd0, |expected, 2'b01})
       fail($sformatf("%s: MBIST_STATUS %08h, expected fail bits %05h", what, value, expected));
   endtask
 
@@ -903,10 +935,10 @@
     if (model.outcome[expired_item.serial] != OUTCOME_MISSED)
       fail("the window stored in test mode was not missed");
 
-    // Templates again, then a batch
+    // Templates again, then a batch whose butterflies saturate in every lane
     load_templates(shadow, 1'b1);
     for (int i = 0; i < LANES; i++)
-      burst(fresh_id(), far_deadline());
+      burst(fresh_id(), far_deadline(), saturating_window(i));
     wait_stored(LANES, 20000);
     reg_write(REG_CTRL, 32'h0);
     wait_drained(50000);
