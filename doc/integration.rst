@@ -6,7 +6,7 @@ Stawell-PTE integration notes
 =============================
 
 Stawell-PTE is delivered as one hard block, ``stawell``, for the hub
-demodulator chip in IHP SG13G2. It is a strip of about 5,840 x 1,120 um
+demodulator chip in IHP SG13G2. It is a strip of 5,439.84 x 1,005.48 um
 placed between the channelizer on its north edge and the burst demodulator
 on its south edge. The block contains four lane partitions on the switched
 supply VDD_SW. The rest of the block, which holds the templates, deadlines
@@ -18,28 +18,38 @@ specification*.
 1. Hand-over set
 ----------------
 
-The block is handed over with the views below. The views are built from the
-repository by the flow and are marked as to be delivered until the flow has
-produced them.
+The block is handed over with the views below. Each is built from the
+repository by ``make views-top`` (``make signoff`` builds them too) into
+``build/stawell/views``, except the GDS, which ``make route-top`` writes.
 
 .. table:: Hand-over set
 
-   ================================ ================================================ ================
-   view                             content                                          status
-   ================================ ================================================ ================
-   GDS                              merged layout of ``stawell`` with its lanes      to be delivered
-   abstract (LEF)                   outline, pins, supply taps and blockages         to be delivered
-   timing model (Liberty)           one per corner, slow (1.08 V, 125 C) and fast    to be delivered
-                                    (1.32 V, -40 C, SRAMs at -55 C)
-   netlist                          final routed netlist of ``stawell``              to be delivered
-   parasitics (SPEF)                extracted from the final layout                  to be delivered
-   constraints (SDC)                one per mode                                     to be delivered
-   UPF                              domains, supply states and isolation strategy    to be delivered
-   pin order                        every pin with its edge, layer and position      to be delivered
-   isolation and reset sequence     power-up and power-down steps                    interface
-                                                                                     specification,
+   ================================ ================================================ ========================
+   view                             content                                          file
+   ================================ ================================================ ========================
+   GDS                              merged layout of ``stawell`` with its lanes      ``final.gds``
+   abstract (LEF)                   outline, pins with antenna values, TopMetal2     ``stawell.lef``
+                                    supply trunks, every layer blocked over the die
+   timing model (Liberty)           one per corner, slow (1.08 V, 125 C), typical    ``stawell_CORNER.lib``
+                                    and fast (1.32 V, -40 C, SRAMs at -55 C), each
+                                    written in a session of its own, functional
+                                    mode
+   netlist                          final routed netlist of ``stawell`` without      ``stawell.v``
+                                    fill cells
+   parasitics (SPEF)                extracted from the final layout, with couplings  ``stawell_slow.spef``
+   constraints (SDC)                one per mode, flat, port budgets as numbers      ``stawell_MODE.sdc``
+   UPF                              domains, supply states and isolation strategy    ``constraints/stawell.upf``
+   pin order                        every pin with its edge, layer and position      ``stawell_pins.rst``
+   isolation and reset sequence     power-up and power-down steps                    interface specification,
                                                                                      section 9
-   ================================ ================================================ ================
+   ================================ ================================================ ========================
+
+The timing model covers functional mode only. Scan shift, memory BIST and
+lanes-off timing is signed off inside the block, and the chip needs only
+the test pins' budgets of section 3 for them. The SPEF is written once,
+because the kit's extraction rules hold one model; sign-off raises its
+capacitance by 12% at the slow corner and lowers it by 12% at the fast
+one. No tool has checked the UPF.
 
 2. Supplies
 -----------
@@ -57,34 +67,37 @@ VDD_SW is switched on the board, and the block contains no power switch.
    VSS       0 V      no             both domains
    ========= ======== ============== ==========================================
 
-Each rail enters through six taps on TopMetal2, spread along the length of
-the block at the x positions below (um from the block's west edge). The
-exact tap shapes will be given by the abstract.
+Each rail is a set of horizontal TopMetal2 trunks along the full length of
+the block (VDD 7, VDD_SW 5 and VSS 13, 10 um wide, with one more VDD
+trunk over the hub), given as pins in the abstract. The block's IR budget
+assumes that the chip grid feeds every trunk at six points, at the x
+positions below (um from the block's west edge).
 
-.. table:: Supply taps
+.. table:: Supply feed points
 
    ===== ========
    tap   x
    ===== ========
-   0     490
-   1     1,460
-   2     2,430
-   3     3,410
-   4     4,380
-   5     5,350
+   0     453
+   1     1,360
+   2     2,267
+   3     3,173
+   4     4,080
+   5     4,987
    ===== ========
 
-The block's rails run as horizontal TopMetal2 trunks along its full length,
-and its grid below them is on TopMetal1 and Metal5. The chip grid must
-reach all six taps of every rail, because the block's IR budget assumes a
-source at each of them. The block uses every layer up to TopMetal2, so the
-chip should not route over it.
+The grid below the trunks is on TopMetal1 and Metal5. The chip grid must
+reach all six feed points of every rail, because the block's IR budget
+assumes a source at each of them. The block uses every layer up to
+TopMetal2, so the chip should not route over it.
 
 3. Pins
 -------
 
-The pins are placed by interface on the edges below. The east edge has no
-pins. The full pin order is a hand-off view and is to be delivered.
+The pins are placed by interface on the edges below, 46 on the north edge
+and 66 on the south edge on Metal4, and 142 on the west edge on Metal3.
+The east edge has no pins. The pin order view lists every pin with its
+edge, layer and the centre of its shape, sorted by edge and position.
 
 .. table:: Pin sides
 

@@ -417,23 +417,24 @@ time. A lane's three take 15,360 cycles.
 
 The floorplan follows the data flow. The hub sits at the centre, which
 shortens the template broadcast and the read-out to two lane widths and
-makes lanes 0 and 3, and lanes 1 and 2, symmetric. The die is
-5,840 x 1,120 um with the core 20 um inside it, and the regions are given
-below in um.
+makes lanes 0 and 3, and lanes 1 and 2, symmetric. The die was planned at
+5,840 x 1,120 um. With the lane outline of section 8.3 it is
+5,439.84 x 1,005.48 um (5.47 mm2), with the core 20 um inside it, and the
+regions of the routed layout are given below in um.
 
 .. table:: Floorplan regions
 
    ================ ================================ ============ ======================================
    region           x                                y            contents
    ================ ================================ ============ ======================================
-   lane 0, lane 1   20 to 980, 1,010 to 1,970        150 to 1,100 ``u_lane0``, ``u_lane1``, R0
-   hub              2,000 to 3,840                   20 to 1,100  seven SRAMs, capture, scheduler,
+   lane 0, lane 1   20 to 880, 910 to 1,770          155 to 881   ``u_lane0``, ``u_lane1``, R0
+   hub              1,800 to 3,640                   20 to 985    seven SRAMs, capture, scheduler,
                                                                   interpolator, BIST, registers
-   lane 2, lane 3   3,870 to 4,830, 4,860 to 5,820   150 to 1,100 ``u_lane2``, ``u_lane3``, MY
-   spine            20 to 1,970, 3,870 to 5,820      20 to 150    pipeline registers, clamps, AHB slave
+   lane 2, lane 3   3,670 to 4,530, 4,560 to 5,420   155 to 881   ``u_lane2``, ``u_lane3``, MY
+   spine            20 to 1,770, 3,670 to 5,420      20 to 155    pipeline registers, clamps, AHB slave
                                                                   at the west end
-   channels         980 to 1,010, 1,970 to 2,000,    150 to 1,100 30 um between neighbouring lanes and
-                    3,840 to 3,870, 4,830 to 4,860                between lane and hub
+   channels         880 to 910, 1,770 to 1,800,      155 to 881   30 um between neighbouring lanes and
+                    3,640 to 3,670, 4,530 to 4,560                between lane and hub
    ================ ================================ ============ ======================================
 
 8.2 Hub
@@ -620,6 +621,18 @@ testbench prints two throughput figures, which the limits hold.
 The sustained workload saturates the stream with windows back to back and
 announcements ahead, because an offered rate of exactly one burst per 9,000
 cycles would count the first burst's latency and queueing in the mean.
+
+11.1 RTL freeze
+~~~~~~~~~~~~~~~
+
+The RTL of both levels is frozen at the commit that the README names.
+Coverage of the testbench is at least 90% of lines and of branches at both
+levels, and is checked in CI. A later change to the RTL needs a reason from
+a report, a review or a failing test, and the commit that makes it names
+that reason.
+
+11.2 Own checks
+~~~~~~~~~~~~~~~
 
 The project's own scripts measure what the sign-off command does not. They
 cover utilization, channel widths, the tap count, the combined IR drop of
