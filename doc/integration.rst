@@ -160,18 +160,18 @@ mode, and VDD_SW must be on.
 
 The block has 20 scan chains, shifted at 20 MHz with ``test_mode`` and
 ``scan_en`` high. They belong to the levels below, and each level's chains
-are balanced.
+are balanced. The lengths are those of run 10 (``make check-scan``).
 
 .. table:: Scan chains
 
    ========= ========= =======================
    chains    level     length
    ========= ========= =======================
-   0 to 3    top       to be delivered
-   4 to 7    lane 0    to be delivered
-   8 to 11   lane 1    to be delivered
-   12 to 15  lane 2    to be delivered
-   16 to 19  lane 3    to be delivered
+   0 to 3    top       1,263 to 1,264 flops
+   4 to 7    lane 0    240 to 241 flops
+   8 to 11   lane 1    240 to 241 flops
+   12 to 15  lane 2    240 to 241 flops
+   16 to 19  lane 3    240 to 241 flops
    ========= ========= =======================
 
 Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The lane chains pass
