@@ -28,15 +28,29 @@ SRAMs and lanes included.
    3     top    GDS, ECO     +0.472   0.000    +0.135   0         0     4,094,291  first route, section 3
    4     lane   GDS, ECO     +0.965   0.000    +0.145   0         0     442,917    first route, section 2
    4     top    GDS, ECO     +0.645   0.000    +0.137   0         0     4,093,192  first route, section 3
-   8     top    GDS, ECO     +0.463   0.000    +0.136   0         0     --         second route
    6     top    GDS, ECO     +0.600   0.000    +0.134   0         0     4,093,244  first route, section 3
+   8     top    GDS, ECO     +0.463   0.000    +0.136   0         0     --         second route
+   9     lane   GDS, ECO     +1.003   0.000    +0.145   0         0     443,087    third route
+   9     top    GDS, ECO     +0.491   0.000    +0.138   0         0     4,095,483  third route
+   10    lane   GDS, ECO     +0.771   0.000    +0.145   0         0     442,688    third route
+   10    top    GDS, ECO     +0.423   0.000    +0.134   0         0     4,114,513  third route
    ===== ====== ============ ======== ======== ======== ========= ===== ========== ==============================
 
 Run 5 is a clean rebuild of both levels by ``make signoff``, which gave
 the same DEF files as run 4, byte for byte, in 5 min 20 s from synthesis to
 the top's GDS. Run 6 is the top again from global placement, after the
 scan stitch was changed (section 3 of the first route's record), and run
-7 is the same layout signed off with the pending list complete. The sign-off runs on these layouts gave the figures below.
+7 is the same layout signed off with the pending list complete. Runs 9
+to 11 are recorded in "Third route of both levels": run 9 is both levels
+with the technology LEF's cut resistance, run 10 adds sign-off's max and
+min RC to the flow and is ``make signoff`` in a clean checkout of commit
+``5d44a20``, and run 11 is ``make signoff SIGNOFF_FLAGS=--record`` in a
+clean checkout of commit ``6e1de5e``, whose layout is that of run 10 byte
+for byte. In the first table the flow's figures of runs 9 and 10 are read
+with the nominal and with the max and min RC respectively. The sign-off
+runs on these layouts gave the figures below. ``runs/signoff.csv`` is
+written by the sign-off command's ``--record`` (run 11), and
+``runs/signoff_run11.txt`` is an excerpt of run 11's logs.
 Runs 2 to 4 used a design description written for the run outside the
 project, with the workload alone as bench run; run 5 used the project's
 own, with nine bench runs.
@@ -62,6 +76,13 @@ own, with nine bench runs.
    7     top    all              +0.155    +0.120    0     0.32   OPEN (mutants, rtl, levels)
    8     lane   all, heavy load  +0.841    +0.127    0     0.043  FAIL (mutants, record); the
                                                                   mutants pass in CI since
-   8     top    all, heavy load  -0.160    +0.120    0     0.47   FAIL (slack, rtl, mutants),
-                                                                  levels open
+   8     top    all, heavy load  -0.160    +0.120    6,144 0.47   FAIL (slack, rtl, mutants,
+                                                                  drc), LVS not finished
+   9     top    timing           -0.066    +0.114    --    --     setup open
+   10    lane   all              +0.876    +0.143    0     0.043  PASS
+   10    top    all              +0.466    +0.133    0     0.51   FAIL on pending rows that no
+                                                                  longer fail and on recorded
+                                                                  figures; mutants 24 of 30
+   11    lane   all, recorded    +0.876    +0.143    0     0.043  PASS
+   11    top    all, recorded    +0.466    +0.133    0     0.51   PASS
    ===== ====== ================ ========= ========= ===== ====== ==================================
