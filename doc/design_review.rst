@@ -254,9 +254,9 @@ settled in the interface specification, at the sections named below.
 
 The tests named descriptively above are the testbench runs and the own
 simulations listed below. Testbench runs are selected with ``+test=NAME``,
-and own simulations are make targets. The status is that of the runs at
-the commit that added this table: every testbench run passes on the RTL,
-and the runs on the final netlists are open (see the README).
+and own simulations are make targets. Every testbench run passes on the
+RTL and on both final netlists, and the own checks on the final netlists
+pass on run 11 (see the README).
 
 .. table:: Tests of each finding
 
@@ -269,8 +269,8 @@ and the runs on the final netlists are open (see the README).
    R3       ``ready_stall``                                  
    R4       ``order_drop``                                   
    R5       ``dsp_reset``, ``deadlines``, ``sim-wrap``       
-   R6       ``mbist`` (RTL), scan shift and BIST on the      
-            final netlists (open)                            
+   R6       ``mbist`` (RTL), ``check-scan`` and              
+            ``check-mbist`` on the final netlists            
    R7       ``dsp_reset``, ``ahb_reset``,                    
             ``sim-random-start``                             
    R8       ``order_drop``                                   
@@ -278,7 +278,7 @@ and the runs on the final netlists are open (see the README).
                                                              before read-out
                                                              ends
    R10      ``template``                                     
-   R11      IR analysis at both windows (open)               
+   R11      ``check-ir`` at both windows                     
    R12      lane IR analysis fed at the landings             
    R13      ``workload`` (``burst_interval_cycles``,         
             ``lane_cycles``)                                 

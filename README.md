@@ -19,71 +19,75 @@ switched supply VDD_SW.
 
 ## Status
 
-The design is **not signed off**. Both levels are routed to GDS from the
-committed scripts, with no router violation, and pass antenna, IR, power,
-gate-level simulation, coverage, crossings and equivalence at sign-off.
-The lane passes DRC and LVS. The top's GDS of run 8 fails DRC on 6,144
-Metal1 pin shapes off the 5 nm grid in the mirrored lane 3 (the run-7 GDS
-passed), and its LVS had not finished when these figures were taken. The lane's
-last full sign-off run failed only on its mutant count (since passed in CI)
-and on the recorded power figure, which moved when the power window was
-put on the heaviest load and was recorded again. The top ends with one
-setup miss of 0.160 ns, its mutant count, 65 registers that the RTL
-comparison does not prove, and the lane's open verdict. Every open item has
-a row with its figure in `signoff/pending`. The RTL is not frozen.
+Both levels are signed off. In run 11 the sign-off command ends
+**SIGNOFF PASS** on the lane (29 checks passed) and on the top (30 passed);
+frozen, rebuilt, faults and, in a run that writes the figures, record are
+not applicable. The project's own checks all pass on the final netlists,
+and `signoff/pending` is empty. The excerpt of the run's logs is in
+`runs/signoff_run11.txt`, and the runs are recorded in `runs/runs.rst`.
 
-Figures below come from commit `9973e9c`, the layout and sign-off runs of
-that commit (run 8 in `runs/runs.rst`, both levels) and the bench runs
-named in the last column. Commit `24dcffc` later changed one condition of
-the estimate FIFO's report timing in the RTL; the bench passes on it, but
-the layouts have not been rebuilt since, so a sign-off run on the current
-RTL will find the layout older than the RTL until `make signoff` is run.
+Figures below come from run 11 in `runs/runs.rst`: `make signoff
+SIGNOFF_FLAGS=--record` in a clean checkout of commit `6e1de5e` with an
+empty build folder, which rebuilt both levels from the RTL to GDS (the
+layout is byte-for-byte that of run 10, commit `5d44a20`) and ran the
+sign-off command and the project's own checks. The RTL is frozen at commit
+`fa54ded`, its last change (specification, section 11.1); a later RTL
+change needs a reason from a report, a review or a failing test.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| dsp_clk setup, slow corner, 5% OCV | 8.695 ns | lane +0.841 ns; top -0.160 ns on one endpoint (AHB register read path), +0.463 ns in the flow | sign-off, run 8 |
-| hold, fast corner | 50 ps uncertainty | lane +0.127 ns; top met | sign-off |
-| hclk | 20 ns | met | sign-off, run 8 |
-| flat timing across the hierarchy | every mode and corner | mbist slow -0.087 ns on the test-mode reset to lane 3; other modes met (run 7) | `make check-flat` |
+| dsp_clk setup, slow corner, 5% OCV | 8.695 ns | lane +0.876 ns; top +0.466 ns | sign-off, run 11 |
+| hold, fast corner | 50 ps uncertainty | lane +0.143 ns; top +0.133 ns | sign-off, run 11 |
+| hclk | 20 ns | met | sign-off, run 11 |
+| flat timing across the hierarchy | every mode and corner | met, worst setup +0.466 ns (func slow), hold +0.127 ns (fast); reset into lane 3 in mbist +1.993 ns | `make check-flat`, run 11 |
 | burst interval, sustained load | at most 9,000 cycles | 8,350 | bench `workload` |
 | lane cycles per batch | at most 36,000 | 33,234 | bench `workload` |
-| template word to every lane's operand register | 4 cycles, same cycle in all lanes | 4 in all four lanes on the final netlist | `make check-template`, run 8 |
+| template word to every lane's operand register | 4 cycles, same cycle in all lanes | 4 in all four lanes on the final netlist | `make check-template`, run 11 |
 | lane utilization at the floorplan | 52% | 51.9% | `make floorplan-check` |
 | channels between lanes | at most 30 um | 29.76 um | `make floorplan-check` |
 | taps per rail | 6 on TopMetal2 | 6 | `make floorplan-check` |
-| static IR drop, 1.25 times the heaviest load, both levels | 2% per rail | 0.611% worst (VDD, heavy window), load step 0.561% (run 7) | `make check-ir` |
-| IR drop by level at the heavy window | top 1.0%, lane 0.6% | top 0.47% VDD, 0.39% VSS; lane 0.043% | sign-off, run 8 |
-| every lane output clamped first | 172 clamps | 172 of 172 | `make check-isolation`, run 8 |
-| scan chains | balanced, all 20 shift | lane 240 to 241, top 1,263 to 1,264 flops; all 20 chains shift | `make check-scan`, run 8 |
-| memory BIST on the final netlist | every macro passes | all 19 pass | `make check-mbist`, run 8 |
-| lane power cycle on the final netlist | no unknown at a top flop or port | no unknown at any top flop, clamp or port, next batch matches the model (failed on run 7 before the scan-output fix) | `make check-power-cycle`, run 8 |
-| cells, lane / top | ceilings 36,000 / 30,000 | 14,070 / 17,076 (plan 18,000 / 15,000) | synthesis |
-| RTL coverage | 90% lines and branches | passed at both levels | sign-off |
-| mutants caught | 85% of 30, 70% of 20 in control | lane passes; top 24 of 30 (80%), control passes | CI |
-| sign-off, every level and mode | SIGNOFF PASS | open | |
+| static IR drop, 1.25 times the load, both levels | 2% per rail | 0.650% worst (VDD, heavy window), load step 0.602% | `make check-ir`, run 11 |
+| IR drop by level at the heavy window | top 1.0%, lane 0.6% | top 0.51% VDD, 0.48% VSS, 0.14% VDD_SW; lane 0.043% | sign-off, run 11 |
+| every lane output clamped first | 172 clamps | 172 of 172 | `make check-isolation`, run 11 |
+| scan chains | balanced, all 20 shift | lane 240 to 241, top 1,263 to 1,264 flops; all 20 chains shift | `make check-scan`, run 11 |
+| memory BIST on the final netlist | every macro passes | all 19 pass | `make check-mbist`, run 11 |
+| lane power cycle on the final netlist | no unknown at a top flop or port | none at any top flop, clamp or port; next batch matches the model | `make check-power-cycle`, run 11 |
+| cells, lane / top | ceilings 36,000 / 30,000 | 14,067 / 17,024 (plan 18,000 / 15,000) | synthesis |
+| RTL coverage | 90% lines and branches | lane 100% / 99.2%; top 99.4% / 98.7% | sign-off run 11, CI |
+| mutants caught | 85% of 30, 70% of 20 in control | lane 26 of 30, 18 of 20; top 27 of 30, 15 of 20 | sign-off run 11, CI |
+| power at the heavy window | -- | lane 19.24 mW; top with its lanes 105.1 mW | sign-off, run 11 |
+| sign-off, every level and mode | SIGNOFF PASS | SIGNOFF PASS at both levels | sign-off, run 11 |
 
 ## What is closed and what is open
 
-Closed: the specification and interface (`doc/`), the full RTL of both
-levels, the testbench with its bit-exact reference model (every run passes
-on the RTL and on both netlists), the constraints of every mode, the flow
-from synthesis to GDS at both levels with clean routing, DRC and LVS, the
-lane's mutants, and the project's own checks of scan, template latency,
-clamps, IR and memory BIST.
+Closed: the specification and interface (`doc/`), the RTL of both levels
+(frozen), the testbench with its bit-exact reference model, the
+constraints of every mode, the flow from synthesis to GDS at both levels,
+the hand-off views of the lane and of the top (`make views-top`, listed in
+`doc/integration.rst`), the sign-off runs of both levels, and the
+project's own checks of flat timing, scan, template latency, clamps, IR,
+memory BIST and the lane power cycle on the final netlists. CI runs both
+benches with coverage and mutants, the lane through global placement, the
+equivalence of the lane's placed netlist and of the top's synthesized
+netlist to the RTL, the early checks, the floorplan check and the own
+simulations.
 
-Open, each with its figure in `signoff/pending`:
+Open, none of them a sign-off item:
 
-- the top's setup miss of 0.160 ns on the AHB register read path;
-- the top's DRC (off-grid Metal1 pin shapes in the mirrored lane 3) and
-  its LVS on run 8;
-- the top's mutant count (24 of 30) and the RTL comparison of 65 registers;
-- flat timing in mbist (-0.087 ns), found by the project's own check;
-- a weakness of the bench: its memory BIST run compares `MBIST_STATUS`
-  with `!=`, so an unknown status bit passes there (the netlist BIST check
-  compares exactly);
-- the bench's runs take 42 to 48 s together, over the 40 s aim;
-- hand-off views of the top (abstract, timing model, pin order), RTL freeze
-  and coverage in CI.
+- the UPF (`constraints/stawell.upf`) has not been read by any tool;
+- the timing model of the top covers functional mode only;
+- three top mutants survive (`tpl_bcast.sv:69`, `capture.sv:212`,
+  `lane_control.sv:76`); each was run against the bench and reasoned to be
+  unobservable at the ports, but none is proved equivalent; five
+  control-logic mutants of the top also survive in the 20 drawn, above
+  the bar;
+- bench compares that still let an unknown bit pass: `check_status` turns
+  fields into integers, the reference model compares result words with
+  `!=`, and `check_counters` compares under masks;
+- the bench's runs take 34 to 45 s together depending on load, against
+  the sign-off command's 40 s guideline;
+- the SDC sets no clock-path slew limit, so no clock-pin slew is measured
+  beyond the sign-off command's own check (63 ps worst at the top).
 
 ## Building and testing
 
@@ -91,9 +95,10 @@ The sign-off command `signoff` must be installed (it judges what the
 project builds; nothing in the project wraps it). The tools of the flow,
 their versions and the step each one runs are in `tools/README.rst`.
 
-    make ci          # the test command: bench and mutants, lane through global placement, equivalence, early checks, floorplan check, own simulations
+    make ci          # the test command: both benches with coverage and mutants, the lane through global placement, equivalence of both levels, early checks, floorplan check, own simulations
     make place-lane place-top
-    make signoff     # every level from a clean build to GDS, sign-off of both levels, then the own checks
+    make views-top   # the top's hand-off views (abstract, Liberty per corner, netlist, SPEF, SDC per mode, pin order)
+    make signoff     # every level from a clean build to GDS, the top's views, sign-off of both levels, then the own checks
     make test-long   # the 2^26-cycle time-base wrap (about 13 minutes)
 
 `build/` holds every result and is not committed. The specification is in
