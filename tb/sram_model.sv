@@ -65,7 +65,9 @@ module sram_model #(
         position = planted[i].bit_index % WIDTH;
         if (planted[i].kind == FAULT_STUCK)
           result[position] = planted[i].value;
-        else if (writing && old_word[position] === planted[i].value)
+        else if (planted[i].kind == FAULT_TRANSITION && writing && old_word[position] === planted[i].value)
+          result[position] = planted[i].value;
+        else if (planted[i].kind == FAULT_LATE && !writing && macro_bist_reads[number] > LATE_READS)
           result[position] = planted[i].value;
       end
     end

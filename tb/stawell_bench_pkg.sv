@@ -10,11 +10,16 @@ package stawell_bench_pkg;
 
   // Each fault is one cell of the macro with that registration number. A
   // stuck cell always holds its value. A transition cell keeps its value when
-  // a write would move it away, so it fails only once it holds that value.
+  // a write would move it away, so it fails only once it holds that value. A
+  // late cell reads stuck only after the macro's first LATE_READS BIST reads,
+  // so that only the last March element finds it.
   typedef enum int {
     FAULT_STUCK,
-    FAULT_TRANSITION
+    FAULT_TRANSITION,
+    FAULT_LATE
   } fault_kind_t;
+
+  localparam int LATE_READS = 4 * 512;
 
   typedef struct {
     int          macro;

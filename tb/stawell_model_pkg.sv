@@ -735,9 +735,13 @@ package stawell_model_pkg;
       int id;
       bit found;
       changed_at = now;
+      if ($isunknown(word)) begin
+        fail($sformatf("result word %016h has unknown bits", word));
+        return;
+      end
       status = word[63:62];
       id     = word[61:54];
-      if (word[5:0] != 0)
+      if (word[5:0] !== 0)
         fail($sformatf("result word %016h has nonzero bits 5:0", word));
       case (status)
         ST_ESTIMATE: begin
@@ -745,7 +749,7 @@ package stawell_model_pkg;
             fail($sformatf("estimate (%s) with no burst of a batch waiting for it", describe_word(word)));
             return;
           end
-          if (word != batch[batch_taken].expected)
+          if (word !== batch[batch_taken].expected)
             fail($sformatf("estimate of lane %0d: expected %s, got %s", batch_taken,
                            describe_word(batch[batch_taken].expected), describe_word(word)));
           outcome[batch[batch_taken].serial] = OUTCOME_ESTIMATE;
@@ -756,7 +760,7 @@ package stawell_model_pkg;
             batch_active = 1'b0;
         end
         ST_MISSED, ST_REJECTED: begin
-          if (word[53:6] != 0)
+          if (word[53:6] !== 0)
             fail($sformatf("report %016h has nonzero estimate fields", word));
           found = 1'b0;
           foreach (fifo_reports[i]) begin

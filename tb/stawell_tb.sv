@@ -329,7 +329,7 @@ module stawell_tb;
       end
 
       // Result handshake
-      if (held_valid && (!m_est_valid || m_est_data != held_data))
+      if (held_valid && (m_est_valid !== 1'b1 || m_est_data !== held_data))
         fail($sformatf("m_est changed from %016h while it waited for ready", held_data));
       if (m_est_valid && m_est_ready) begin
         if (verbose)
@@ -574,7 +574,9 @@ module stawell_tb;
   task automatic reg_expect(logic [15:0] address, logic [31:0] expected, logic [31:0] mask, string what);
     logic [31:0] value;
     reg_read(address, value);
-    if ((value & mask) !== (expected & mask))
+    if ($isunknown(value))
+      fail($sformatf("%s: register %04h reads %08h, with unknown bits", what, address, value));
+    else if ((value & mask) !== (expected & mask))
       fail($sformatf("%s: register %04h reads %08h, expected %08h under mask %08h", what, address, value,
                      expected, mask));
   endtask
@@ -676,14 +678,59 @@ module stawell_tb;
     return int'((value >> low) & ((32'd1 << width) - 1));
   endfunction
 
+  // STAGE against the time spent in its step
+  localparam int STAGE_SPAN = 4698 / 9;
+  localparam int STAGE_GAP  = 400;
+
+  int     stage_step        = -1;
+  longint stage_step_after  = -1;
+  longint stage_step_before = -1;
+  longint stage_read_start  = -1;
+  longint stage_read_end    = -1;
+
+  // The value of a read is taken somewhere between its start and its end.
+  // A step change is dated only between two close reads, and the dating is
+  // dropped at any wider gap, since a batch could have ended and started
+  // again unseen. STAGE may be one off either way at a stage boundary, and
+  // may still show the last step's stage for a few cycles into a step.
+  function automatic void check_stage(int step, int stage, longint start_cycle);
+    longint least;
+    longint most;
+    if (start_cycle - stage_read_end > STAGE_GAP || dsp_released < dsp_cycle - start_cycle + 8) begin
+      stage_step = -1;
+      stage_step_after = -1;
+    end else if (step != stage_step) begin
+      stage_step_after  = stage_step < 0 ? -1 : stage_read_start;
+      stage_step_before = dsp_cycle;
+      stage_step        = step;
+    end
+    stage_read_start = start_cycle;
+    stage_read_end   = dsp_cycle;
+    if (step < 3 || step > 9 || stage_step_after < 0 || stage_step_before - stage_step_after > STAGE_GAP ||
+        start_cycle - stage_step_before < 16)
+      return;
+    least = (start_cycle - stage_step_before) / STAGE_SPAN - 1;
+    most  = (dsp_cycle - stage_step_after) / STAGE_SPAN + 1;
+    if (least > 8)
+      least = 8;
+    if (stage < least || stage > most)
+      fail($sformatf("STATUS has STAGE %0d in step %0d, %0d to %0d cycles after the step began", stage, step,
+                     start_cycle - stage_step_before, dsp_cycle - stage_step_after));
+  endfunction
+
   // Fields that the model knows are compared when nothing moved around the read.
   function automatic void check_status(logic [31:0] value, longint start_cycle);
     int busy;
     int step;
     int stage;
+    if ($isunknown(value)) begin
+      fail($sformatf("STATUS reads %08h, with unknown bits", value));
+      return;
+    end
     busy  = value[0];
     step  = field(value, 2, 4);
     stage = field(value, 6, 4);
+    check_stage(step, stage, start_cycle);
     if (value[31:26] != 0)
       fail($sformatf("STATUS reserved bits are set: %08h", value));
     if (!busy && step != 0)
@@ -975,7 +1022,7 @@ module stawell_tb;
     reg_expect(REG_REJECT_COUNT, model.reject_count, 32'hFFFF_FFFF, {when, ": REJECT_COUNT"});
     reg_expect(REG_LOST_COUNT,   model.lost_count,   32'hFFFF_FFFF, {when, ": LOST_COUNT"});
     reg_expect(REG_MISSED_COUNT, model.missed_count, 32'hFFFF_FFFF, {when, ": MISSED_COUNT"});
-    reg_expect(REG_IRQ_STATUS,   model.irq_status,   32'h0000_001E, {when, ": IRQ_STATUS"});
+    reg_expect(REG_IRQ_STATUS,   model.irq_status,   32'hFFFF_FFFE, {when, ": IRQ_STATUS"});
   endtask
 
   // Every burst whose result the model knows has exactly that result.

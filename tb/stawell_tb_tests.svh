@@ -527,8 +527,10 @@
     int          writing;
     int          shorter;
     stream_item  held_item;
+    stream_item  sticky_item;
     logic [31:0] value;
     int          count;
+    int          earlier;
 
     bring_up(1'b1, 1'b1);
 
@@ -592,6 +594,36 @@
     wait_drained(60000);
     if (model.outcome[held_item.serial] != OUTCOME_MISSED)
       fail("the held announcement was not missed");
+
+    // An entry found late stays expired after BATCH_LATENCY is lowered. Four
+    // missed reports fill the FIFO first, so that it cannot retire when it is
+    // found late. Six waiting entries ahead of it put it at table index 6.
+    ready_mode = READY_LOW;
+    earlier = result_words.size();
+    for (int i = 0; i < FIFO_DEPTH; i++)
+      void'(announce(fresh_id(), far_deadline()));
+    wait_status(32'h007F_C000, FIFO_DEPTH << 20, 5000, "a FIFO full of missed reports and an empty table");
+    reg_write(REG_BATCH_LATENCY, BATCH_LATENCY_RST);
+    for (int i = 0; i < 6; i++)
+      void'(announce(fresh_id(), far_deadline()));
+    sticky_item = announce(fresh_id(), BATCH_LATENCY_RST + 3000);
+    void'(send_window(sticky_item.id, null));
+    wait_stream_idle(5000);
+    wait_dsp_cycles(3000);
+    read_status(value);
+    if (field(value, 14, 6) != 7 || field(value, 10, 4) != 1)
+      fail($sformatf("STATUS %08h: expected seven table entries, one stored", value));
+    reg_write(REG_BATCH_LATENCY, 32'd1000);
+    ready_mode = READY_ALWAYS;
+    wait_results(earlier + FIFO_DEPTH + 1, 3000);
+    if (result_words.size() > earlier + FIFO_DEPTH &&
+        result_words[earlier + FIFO_DEPTH] !== result_word(ST_MISSED, sticky_item.id, 0, 0, 0, 0))
+      fail($sformatf("the entry found late before BATCH_LATENCY fell gave %s",
+                     describe_word(result_words[earlier + FIFO_DEPTH])));
+    ready_mode = READY_LOW;
+    reg_write(REG_BATCH_LATENCY, 32'h00FF_FFFF);
+    ready_mode = READY_ALWAYS;
+    wait_drained(20000);
     check_counters("after the deadline cases");
     check_outcomes(1'b1);
   endtask
@@ -892,15 +924,17 @@
       if (macro_width[top_order[i]] != 64)
         fail($sformatf("top memory %s is not 64 bits wide", macro_path[top_order[i]]));
 
-    // One faulty cell in each kind of lane memory and in two top memories.
+    // One faulty cell in each kind of lane memory and in three top memories.
     // The transition cell cannot rise, so only the r1 of the third element
-    // finds it. A stuck-at-1 cell is the only nonzero word left afterwards.
+    // finds it. The late cell is found only by the very last read of its
+    // macro. A stuck-at-1 cell is the only nonzero word left afterwards.
     if (failures == 0) begin
       plant(lane_order[1][0], 5,   3,  1'b1);
       plant(lane_order[2][1], 300, 7,  1'b0);
       plant(lane_order[3][2], 400, 20, 1'b1);
       plant(top_order[2],     258, 50, 1'b0, FAULT_TRANSITION);
       plant(top_order[5],     17,  40, 1'b0);
+      plant(top_order[0],     511, 9,  1'b1, FAULT_LATE);
       foreach (planted[i])
         note($sformatf("planted fault in %s", macro_path[planted[i].macro]));
       expected = '0;
@@ -909,6 +943,7 @@
       expected[15 + 3 * 3 + 2 - 8] = 1'b1;
       expected[8 + 2 - 8]          = 1'b1;
       expected[8 + 5 - 8]          = 1'b1;
+      expected[8 + 0 - 8]          = 1'b1;
       run_mbist("faults in five memories", expected);
       foreach (macro_path[number])
         if (macro_nonzero[number] != (number == lane_order[1][0] || number == lane_order[3][2] ? 1 : 0))
