@@ -256,7 +256,7 @@ The tests named descriptively above are the testbench runs and the own
 simulations listed below. Testbench runs are selected with ``+test=NAME``,
 and own simulations are make targets. Every testbench run passes on the
 RTL and on both final netlists, and the own checks on the final netlists
-pass on run 11 (see the README).
+pass on run 12 (see the README).
 
 .. table:: Tests of each finding
 

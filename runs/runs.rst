@@ -46,11 +46,12 @@ with the technology LEF's cut resistance, run 10 adds sign-off's max and
 min RC to the flow and is ``make signoff`` in a clean checkout of commit
 ``5d44a20``, and run 11 is ``make signoff SIGNOFF_FLAGS=--record`` in a
 clean checkout of commit ``6e1de5e``, whose layout is that of run 10 byte
-for byte. In the first table the flow's figures of runs 9 and 10 are read
+for byte. Run 12 is the same at commit ``e2d41e0``, after the bench gained
+more checks, again with the layout of run 10. In the first table the flow's figures of runs 9 and 10 are read
 with the nominal and with the max and min RC respectively. The sign-off
 runs on these layouts gave the figures below. ``runs/signoff.csv`` is
-written by the sign-off command's ``--record`` (run 11), and
-``runs/signoff_run11.txt`` is an excerpt of run 11's logs.
+written by the sign-off command's ``--record`` (run 12), and
+``runs/signoff_run12.txt`` is an excerpt of run 12's logs.
 Runs 2 to 4 used a design description written for the run outside the
 project, with the workload alone as bench run; run 5 used the project's
 own, with nine bench runs.
@@ -85,4 +86,6 @@ own, with nine bench runs.
                                                                   figures; mutants 24 of 30
    11    lane   all, recorded    +0.876    +0.143    0     0.043  PASS
    11    top    all, recorded    +0.466    +0.133    0     0.51   PASS
+   12    lane   all, recorded    +0.876    +0.143    0     0.043  PASS
+   12    top    all, recorded    +0.466    +0.133    0     0.51   PASS
    ===== ====== ================ ========= ========= ===== ====== ==================================

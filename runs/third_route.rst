@@ -9,9 +9,10 @@ Run 8 left the top with a setup miss that the flow did not see, a DRC
 failure inside lane 3, an RTL comparison that failed on 65 registers, and
 a flat-timing miss on the test-mode reset. Runs 9 and 10 rebuilt both
 levels from synthesis. Run 10 is ``make signoff`` in a clean checkout of
-commit ``5d44a20`` with an empty build folder, and run 11 the same with
-the figures recorded, at commit ``6e1de5e``. This record gives the
-causes, the fixes, and the figures before and after.
+commit ``5d44a20`` with an empty build folder, and runs 11 and 12 the
+same with the figures recorded, at commits ``6e1de5e`` and ``e2d41e0``.
+This record gives the causes, the fixes, and the figures before and
+after.
 
 1. Setup at sign-off against the flow
 -------------------------------------
@@ -126,6 +127,15 @@ shift, template depth 4 in all lanes, 172 of 172 clamps first, all 19
 memories pass BIST, no unknown reaches a top flop or port in the lane
 power cycle, and the combined IR drop is 0.650% worst.
 
-Three mutants of the top survive (``tpl_bcast.sv:69``, ``capture.sv:212``
-and ``lane_control.sv:76``). Each was run against the bench and reasoned
-to be unobservable at the ports, and none is proved equivalent.
+Run 11 left five control-logic mutants of the top alive. The bench then
+gained three checks (a late entry that must stay expired after
+``BATCH_LATENCY`` is lowered, ``STATUS.STAGE`` against the time spent in a
+step, and a planted fault that only the last March element finds), and
+every compare fails on an unknown bit. Run 12, the same command at commit
+``e2d41e0``, gave the same layout and both levels SIGNOFF PASS again, in
+46 minutes. The top's mutants are 27 of 30 and 18 of 20 in control logic.
+
+Five mutants of the top survive in these draws (``tpl_bcast.sv:69``,
+``capture.sv:212``, ``lane_control.sv:76``, ``divider.sv:35`` and
+``dispatcher.sv:123``). Each was run against the bench and reasoned to be
+unobservable at the ports, and none is proved equivalent.
