@@ -80,8 +80,13 @@ Open, none of them a sign-off item:
   `capture.sv:212`, `lane_control.sv:76`, and in control logic
   `divider.sv:35` and `dispatcher.sv:123`); each was run against the bench
   and reasoned to be unobservable at the ports, but none is proved
-  equivalent; the lane's survivors are those explained in the first
-  route's record;
+  equivalent;
+- six lane mutants survive in run 12's draws (`march_engine.sv:108`
+  and `:90`, `sram_512x32.sv:25`, `lane_control.sv:101` and `:97`,
+  `peak_tracker.sv:41`); the first session judged them unobservable at the
+  ports (registers reloaded before use, a clock gate open during reset, a
+  BIST clock inverted at zero delay), but that reasoning was not written
+  into the repository or checked again, and none is proved;
 - the bench's runs take 29 to 45 s together depending on load, against
   the sign-off command's 40 s guideline;
 - the SDC sets no clock-path slew limit, so no clock-pin slew is measured
