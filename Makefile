@@ -286,9 +286,11 @@ UPF_SIGNAL := iso_en=u_regs.lane_iso&!test_mode
 
 include tools/upf.mk
 
-.PHONY: checks check-scan check-template check-isolation check-upf check-ir check-flat check-power-cycle check-mbist
+.PHONY: checks check-scan check-template check-isolation check-upf check-ir check-flat check-power-cycle check-mbist \
+        check-antenna
 
-checks: check-scan check-template check-isolation check-upf check-ir check-flat check-power-cycle check-mbist
+checks: check-scan check-template check-isolation check-upf check-ir check-flat check-power-cycle check-mbist \
+        check-antenna
 
 # Scan shift through every chain
 check-scan: sim-scan-lane sim-scan-top
@@ -358,6 +360,32 @@ $(CHECK_DIR)/flat/%/slack.txt: scripts/flat_timing.tcl constraints/stawell.sdc $
 	  || { tail -20 $(dir $@)run.log; exit 1; }
 	@test -s $@ || { tail -20 $(dir $@)run.log; exit 1; }
 	@grep "^FLAT" $(dir $@)run.log
+
+# Antenna ratios in both GDS files with a strict copy of the kit's deck.
+# Every call runs the deck again, since the GDS files have rules of the flow.
+ANTENNA_KIT_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+ANTENNA_THREADS  ?= 4
+ANTENNA_GDS_stawell      ?= $(TOP)/final.gds
+ANTENNA_GDS_stawell_lane ?= $(LANE)/final.gds
+
+check-antenna: $(CHECK_DIR)/antenna/stawell.txt $(CHECK_DIR)/antenna/stawell_lane.txt
+
+$(CHECK_DIR)/antenna/strict.drc: scripts/antenna_strict.py $(ANTENNA_KIT_DECK)
+	@mkdir -p $(dir $@)
+	python3 scripts/antenna_strict.py deck $(ANTENNA_KIT_DECK) $@
+
+# $(call antenna_rule,LEVEL)
+define antenna_rule
+$(CHECK_DIR)/antenna/$(1).txt: $(CHECK_DIR)/antenna/strict.drc FORCE
+	@test -s $(ANTENNA_GDS_$(1)) || { echo "ANTENNA FAIL $(1): no $(ANTENNA_GDS_$(1))"; exit 1; }
+	@rm -f $$@ $(CHECK_DIR)/antenna/$(1).lyrdb
+	klayout -b -r $$< -rd threads=$(ANTENNA_THREADS) -rd input=$(abspath $(ANTENNA_GDS_$(1))) -rd topcell=$(1) \
+	  -rd report=$(abspath $(CHECK_DIR)/antenna/$(1).lyrdb) > $(CHECK_DIR)/antenna/$(1).log 2>&1 \
+	  || { tail -20 $(CHECK_DIR)/antenna/$(1).log; exit 1; }
+	python3 scripts/antenna_strict.py count $(CHECK_DIR)/antenna/$(1).lyrdb --level $(1) > $$@.new; \
+	  status=$$$$?; cat $$@.new; test $$$$status -eq 0 && mv $$@.new $$@
+endef
+$(foreach level,stawell stawell_lane,$(eval $(call antenna_rule,$(level))))
 
 # Lane power cycle on the final netlists
 check-power-cycle: sim-power-cycle-netlist

@@ -233,3 +233,12 @@ name    = "vdd_fed_from_one_end"
 build   = "python3 tests/faults/layout_edit.py drop-tap signoff/stawell.toml VDD 1 2 3 4 5"
 command = "sh tests/faults/ir_top_window.sh heavy && python3 scripts/ir_combined.py --top-window heavy=build/faults/checks/power/heavy/top"
 says    = "FAULT: heavy VDD"
+
+# Antenna diodes taken out of the top's GDS
+# The diodes beside the lanes' pins are the only ones in the block, and the
+# strict deck counts none of the other diffusion on those nets.
+[[fault]]
+name    = "antenna_diodes_removed"
+build   = "python3 tests/faults/gds_edit.py build/stawell/final.gds build/stawell/final.gds sg13g2_antennanp"
+command = "make --no-print-directory CHECK_DIR=build/faults/checks build/faults/checks/antenna/stawell.txt"
+says    = "ANTENNA FAIL stawell"
