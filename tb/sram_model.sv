@@ -75,13 +75,33 @@ module sram_model #(
   endfunction
 
   // ==========================================================================
+  // Preload
+  // ==========================================================================
+
+  always @(preload_now) begin
+    if (preload_image.exists(number)) begin
+      foreach (memory[i]) begin
+        if ((memory[i] !== '0) != (preload_image[number][i][WIDTH-1:0] !== '0))
+          macro_nonzero[number] = macro_nonzero[number] + (preload_image[number][i][WIDTH-1:0] !== '0 ? 1 : -1);
+        memory[i] = preload_image[number][i][WIDTH-1:0];
+      end
+    end
+  end
+
+  // ==========================================================================
   // Access
   // ==========================================================================
 
   // A lane memory without supply holds unknown data.
   bit in_lane;
+  int lane;
+  int lane_macro;
 
-  initial in_lane = lane_member($sformatf("%m"));
+  initial begin
+    in_lane    = lane_member($sformatf("%m"));
+    lane       = lane_index($sformatf("%m"));
+    lane_macro = lane_memory($sformatf("%m"));
+  end
 
   always @(posedge port_clk) begin
     logic [WIDTH-1:0] merged;
@@ -92,6 +112,12 @@ module sram_model #(
     end else begin
       if (bist_en && port_men && (port_wen || port_ren))
         note_bist_access(number, $time, port_ren && !port_wen);
+      if (!bist_en && port_men && lane >= 0 && lane_macro >= 0) begin
+        if (port_ren)
+          lane_reads[lane][lane_macro]++;
+        if (port_wen)
+          lane_writes[lane][lane_macro]++;
+      end
       if (port_men && port_wen) begin
         merged = with_fault(memory[port_addr], (memory[port_addr] & ~port_bm) | (port_din & port_bm), port_addr, 1'b1);
         memory[port_addr] <= merged;

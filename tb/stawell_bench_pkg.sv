@@ -96,11 +96,69 @@ package stawell_bench_pkg;
       macro_halves[number] = 0;
   endfunction
 
-  function automatic bit lane_member(string path);
-    for (int i = 0; i + 6 <= path.len(); i++)
-      if (path.substr(i, i + 5) == "u_lane")
+  function automatic bit path_has(string path, string part);
+    for (int i = 0; i + part.len() <= path.len(); i++)
+      if (path.substr(i, i + part.len() - 1) == part)
         return 1'b1;
     return 1'b0;
   endfunction
+
+  function automatic bit lane_member(string path);
+    return path_has(path, "u_lane");
+  endfunction
+
+  // Template memory c is the instance u_tpl<c>.
+  function automatic int template_candidate(string path);
+    if (path_has(path, "u_tpl0"))
+      return 0;
+    if (path_has(path, "u_tpl1"))
+      return 1;
+    if (path_has(path, "u_tpl2"))
+      return 2;
+    return -1;
+  endfunction
+
+  // ==========================================================================
+  // Functional accesses of the lane memories
+  // ==========================================================================
+
+  // Counted per lane and memory (0 held spectrum, 1 work buffer 0, 2 work
+  // buffer 1) at the functional pins, BIST port excluded.
+  int lane_reads  [4][3];
+  int lane_writes [4][3];
+
+  function automatic int lane_index(string path);
+    for (int lane = 0; lane < 4; lane++)
+      if (path_has(path, $sformatf("u_lane%0d.", lane)))
+        return lane;
+    return -1;
+  endfunction
+
+  function automatic int lane_memory(string path);
+    if (path_has(path, "u_held."))
+      return 0;
+    if (path_has(path, "u_work0."))
+      return 1;
+    if (path_has(path, "u_work1."))
+      return 2;
+    return -1;
+  endfunction
+
+  function automatic void clear_lane_accesses();
+    foreach (lane_reads[lane, memory]) begin
+      lane_reads[lane][memory]  = 0;
+      lane_writes[lane][memory] = 0;
+    end
+  endfunction
+
+  // ==========================================================================
+  // Preloaded contents
+  // ==========================================================================
+
+  // preload_now copies each listed image into its macro at once.
+  typedef logic [63:0] memory_image_t [512];
+
+  memory_image_t preload_image [int];
+  event          preload_now;
 
 endpackage

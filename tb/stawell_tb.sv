@@ -264,10 +264,83 @@ module stawell_tb;
         void'(model.notes.pop_front());
   endfunction
 
+  // ==========================================================================
+  // Lane memory accesses
+  // ==========================================================================
+
+  // Expected accesses of each lane memory in one batch, from the stage rule of
+  // one read and one write a cycle (specification, sections 2.4 and 2.5) and
+  // the lane commands (interface specification, section 11.2).
+  //   load       512 writes to work buffer 0
+  //   forward    9 stages of 512 reads and 512 writes. Stage 0 reads work
+  //              buffer 0, the stages ping-pong, and stage 8 writes the held
+  //              spectrum, so work buffer 0 is read in 5 stages and written
+  //              in 4, and work buffer 1 is read and written in 4.
+  //   inverse    six, each of 9 stages. Stage 0 reads the held spectrum
+  //              through the multiplier and writes one work buffer, which
+  //              stages 2, 4, 6 and 8 write again and stages 1, 3, 5 and 7
+  //              read. The other buffer is written in stages 1, 3, 5 and 7
+  //              and read in stages 2, 4, 6 and 8.
+  //   read-back  3 reads of the buffer that stage 8 wrote: the peak, whose
+  //              y[n] the tracker does not keep, and its two neighbours.
+  // The documents leave open which work buffer inverse stage 0 writes, so
+  // either is taken, the same in all six passes. The message gives the
+  // expected counts for work buffer 0.
+  localparam int INVERSE_PASSES = 6;
+  localparam int READ_BACKS     = 3;
+
+  int lane_batches_checked = 0;
+
+  function automatic string describe_accesses(int reads [3], int writes [3]);
+    return $sformatf("held %0d/%0d, work0 %0d/%0d, work1 %0d/%0d (reads/writes)", reads[0], writes[0], reads[1],
+                     writes[1], reads[2], writes[2]);
+  endfunction
+
+  // first is the work buffer (1 or 2) that inverse stage 0 writes.
+  function automatic void expected_accesses(int first, output int reads [3], output int writes [3]);
+    int second;
+    second = 3 - first;
+    reads  = '{0, 5 * N_POINTS, 4 * N_POINTS};
+    writes = '{N_POINTS, N_POINTS + 4 * N_POINTS, 4 * N_POINTS};
+    reads[0]       += INVERSE_PASSES * N_POINTS;
+    reads[first]   += INVERSE_PASSES * (4 * N_POINTS + READ_BACKS);
+    writes[first]  += INVERSE_PASSES * 5 * N_POINTS;
+    reads[second]  += INVERSE_PASSES * 4 * N_POINTS;
+    writes[second] += INVERSE_PASSES * 4 * N_POINTS;
+  endfunction
+
+  // Called when the last estimate of a batch is taken. The next batch cannot
+  // start before the FIFO is empty, so no access of it is counted yet.
+  function automatic void check_lane_accesses();
+    int reads  [3];
+    int writes [3];
+    int seen_reads  [3];
+    int seen_writes [3];
+    bit matched;
+    for (int lane = 0; lane < LANES; lane++) begin
+      seen_reads  = lane_reads[lane];
+      seen_writes = lane_writes[lane];
+      matched = 1'b0;
+      for (int first = 1; first <= 2; first++) begin
+        expected_accesses(first, reads, writes);
+        if (seen_reads == reads && seen_writes == writes)
+          matched = 1'b1;
+      end
+      if (!matched) begin
+        expected_accesses(1, reads, writes);
+        fail($sformatf("lane %0d memory accesses in batch %0d: %s, expected %s", lane, model.batches,
+                       describe_accesses(seen_reads, seen_writes), describe_accesses(reads, writes)));
+      end
+    end
+    lane_batches_checked++;
+    clear_lane_accesses();
+  endfunction
+
   int dsp_released = 0;
 
   always @(posedge dsp_clk) begin
     int serial;
+    bit batch_open;
     dsp_cycle++;
 
     if (!dsp_rst_n) begin
@@ -288,6 +361,7 @@ module stawell_tb;
       irq_enable_shadow = '0;
       ctrl_shadow = 2'b00;
       model.reset();
+      clear_lane_accesses();
       s_axis_tvalid <= 1'b0;
     end else begin
       dsp_released++;
@@ -338,7 +412,10 @@ module stawell_tb;
         result_cycles.push_back(dsp_cycle);
         if (m_est_data[63:62] == ST_ESTIMATE)
           estimate_cycles.push_back(dsp_cycle);
+        batch_open = model.batch_active;
         model.result_taken(m_est_data);
+        if (batch_open && !model.batch_active)
+          check_lane_accesses();
       end
       held_valid = m_est_valid && !m_est_ready;
       held_data  = m_est_data;
@@ -971,6 +1048,73 @@ module stawell_tb;
     reg_write(REG_CTRL, {30'd0, 1'b0, hold});
   endtask
 
+  // The image goes straight into the three template macros.
+  task automatic preload_templates(template_image image);
+    int found;
+    int candidate;
+    found = 0;
+    preload_image.delete();
+    foreach (macro_path[number]) begin
+      candidate = template_candidate(macro_path[number]);
+      if (macro_width[number] == 64 && candidate >= 0) begin
+        preload_image[number] = image.word[candidate];
+        found++;
+      end
+    end
+    if (found != 3)
+      fail($sformatf("%0d template memory models found for the preload, expected 3", found));
+    -> preload_now;
+    #1.0;
+  endtask
+
+  // A full load takes about 70,000 cycles, so most runs preload the templates
+  // and write only the two strongest bins of each half over AHB. Those are
+  // preloaded negated, so that a write that is lost changes the estimates.
+  task automatic fill_templates(template_image image, bit hold);
+    template_image preloaded;
+    int            strongest [3][2][2];
+    int            strength [3][2][2];
+    int            level;
+    logic [31:0]   value;
+    preloaded = image.copy();
+    for (int c = 0; c < 3; c++)
+      for (int h = 0; h < 2; h++) begin
+        strength[c][h] = '{-1, -1};
+        for (int k = 0; k < N_POINTS; k++) begin
+          value = image.word[c][k][h * 32 +: 32];
+          level = magnitude16(value[31:16]) + magnitude16(value[15:0]);
+          if (level > strength[c][h][0]) begin
+            strength[c][h][1]  = strength[c][h][0];
+            strongest[c][h][1] = strongest[c][h][0];
+            strength[c][h][0]  = level;
+            strongest[c][h][0] = k;
+          end else if (level > strength[c][h][1]) begin
+            strength[c][h][1]  = level;
+            strongest[c][h][1] = k;
+          end
+        end
+        for (int j = 0; j < 2; j++) begin
+          value = image.word[c][strongest[c][h][j]][h * 32 +: 32];
+          preloaded.word[c][strongest[c][h][j]][h * 32 +: 32] =
+            {16'(sat16(-int'(signed'(value[31:16])))), 16'(sat16(-int'(signed'(value[15:0]))))};
+        end
+      end
+    preload_templates(preloaded);
+    reg_write(REG_CTRL, {30'd0, 1'b1, hold});
+    wait_status(32'h2, 32'h2, 100000, "TPL_READY");
+    for (int c = 0; c < 3; c++)
+      for (int h = 0; h < 2; h++)
+        for (int j = 0; j < 2; j++)
+          void'(ahb_post(1'b1, TEMPLATE_BASE + 16'(c * 16'h1000 + strongest[c][h][j] * 8 + h * 4),
+                         image.word[c][strongest[c][h][j]][h * 32 +: 32], RESP_OKAY));
+    wait_all_ahb();
+    reg_write(REG_CTRL, {30'd0, 1'b0, hold});
+  endtask
+
+  function automatic int magnitude16(logic [15:0] part);
+    return part[15] ? -int'(signed'(part)) : int'(part);
+  endfunction
+
   task automatic power_up(bit hold_after);
     reg_write(REG_POWER, 32'h1);
     wait_hclk_cycles(8);
@@ -1005,11 +1149,18 @@ module stawell_tb;
     wait_dsp_ready();
   endtask
 
-  task automatic bring_up(bit with_templates, bit hold_after);
+  typedef enum int {
+    TEMPLATES_FULL,
+    TEMPLATES_PRELOADED
+  } template_load_t;
+
+  task automatic bring_up(template_load_t load, bit hold_after);
     release_resets();
     check_reset_values("after power-on reset");
-    if (with_templates)
+    if (load == TEMPLATES_FULL)
       load_templates(shadow, 1'b1);
+    else
+      fill_templates(shadow, 1'b1);
     power_up(hold_after);
   endtask
 
@@ -1063,6 +1214,7 @@ module stawell_tb;
       $display("FIGURE lane_cycles %0d", lane_cycles_max);
     $display("runs: %0d AHB accesses, %0d results, %0d batches in the model, %0d dsp cycles", accesses,
              result_words.size(), model.batches, dsp_cycle);
+    $display("lane memory accesses checked in %0d batches", lane_batches_checked);
     if (failures == 0)
       $display("BENCH PASS");
     else

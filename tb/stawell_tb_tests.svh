@@ -175,7 +175,7 @@
       end
     end
 
-    bring_up(1'b1, 1'b1);
+    bring_up(TEMPLATES_PRELOADED, 1'b1);
 
     for (int p = 0; p < 16; p++)
       void'(announce(ids[p], deadlines[p]));
@@ -276,7 +276,7 @@
     logic [31:0] value;
     longint      stall_start;
 
-    bring_up(1'b1, 1'b1);
+    bring_up(TEMPLATES_PRELOADED, 1'b1);
     for (int i = 0; i < 8; i++) begin
       first[i] = fresh_id();
       burst(first[i], far_deadline());
@@ -359,7 +359,7 @@
     stream_item  second;
     logic [31:0] value;
 
-    bring_up(1'b1, 1'b1);
+    bring_up(TEMPLATES_PRELOADED, 1'b1);
     ready_mode = READY_LOW;
 
     // Identifier 0 is as good as any other, and no other run reaches it.
@@ -447,7 +447,7 @@
     int          other;
     logic [31:0] value;
 
-    bring_up(1'b1, 1'b1);
+    bring_up(TEMPLATES_PRELOADED, 1'b1);
 
     // DESC_DEPTH + 1 announcements ahead: the last one is rejected.
     for (int i = 0; i <= DESC_DEPTH; i++) begin
@@ -532,7 +532,7 @@
     int          count;
     int          earlier;
 
-    bring_up(1'b1, 1'b1);
+    bring_up(TEMPLATES_PRELOADED, 1'b1);
 
     // One infeasible and four feasible bursts: the infeasible one misses and
     // the batch takes the other four.
@@ -642,7 +642,7 @@
     int          sampled;
     realtime     asserted_ns;
 
-    bring_up(1'b1, 1'b1);
+    bring_up(TEMPLATES_PRELOADED, 1'b1);
     for (int i = 0; i < 8; i++) begin
       ids[i] = fresh_id();
       burst(ids[i], far_deadline());
@@ -744,7 +744,7 @@
     int          probe;
     logic [31:0] written;
 
-    bring_up(1'b1, 1'b1);
+    bring_up(TEMPLATES_PRELOADED, 1'b1);
     reg_write(REG_IRQ_ENABLE, 32'h2);
     for (int i = 0; i < 8; i++) begin
       ids[i] = fresh_id();
@@ -857,7 +857,7 @@
     logic [31:0] value;
 
     // A batch first, so that the lanes hold data and their last command
-    bring_up(1'b1, 1'b1);
+    bring_up(TEMPLATES_PRELOADED, 1'b1);
     for (int i = 0; i < LANES; i++)
       burst(fresh_id(), far_deadline());
     wait_stored(LANES, 20000);
@@ -926,9 +926,12 @@
 
     // One faulty cell in each kind of lane memory and in three top memories.
     // The transition cell cannot rise, so only the r1 of the third element
-    // finds it. The late cell is found only by the very last read of its
-    // macro. A stuck-at-1 cell is the only nonzero word left afterwards.
+    // finds it. A late cell is found only by the last element: at the top at
+    // its very last read, and in lane 0 at its first read, which follows the
+    // last write of the element before. A stuck-at-1 cell is the only nonzero
+    // word left afterwards.
     if (failures == 0) begin
+      plant(lane_order[0][2], 0,   12, 1'b1, FAULT_LATE);
       plant(lane_order[1][0], 5,   3,  1'b1);
       plant(lane_order[2][1], 300, 7,  1'b0);
       plant(lane_order[3][2], 400, 20, 1'b1);
@@ -938,13 +941,14 @@
       foreach (planted[i])
         note($sformatf("planted fault in %s", macro_path[planted[i].macro]));
       expected = '0;
+      expected[15 + 3 * 0 + 2 - 8] = 1'b1;
       expected[15 + 3 * 1 + 0 - 8] = 1'b1;
       expected[15 + 3 * 2 + 1 - 8] = 1'b1;
       expected[15 + 3 * 3 + 2 - 8] = 1'b1;
       expected[8 + 2 - 8]          = 1'b1;
       expected[8 + 5 - 8]          = 1'b1;
       expected[8 + 0 - 8]          = 1'b1;
-      run_mbist("faults in five memories", expected);
+      run_mbist("faults in seven memories", expected);
       foreach (macro_path[number])
         if (macro_nonzero[number] != (number == lane_order[1][0] || number == lane_order[3][2] ? 1 : 0))
           fail($sformatf("%s holds %0d nonzero words after BIST with faults", macro_path[number],
@@ -971,7 +975,7 @@
       fail("the window stored in test mode was not missed");
 
     // Templates again, then a batch whose butterflies saturate in every lane
-    load_templates(shadow, 1'b1);
+    fill_templates(shadow, 1'b1);
     for (int i = 0; i < LANES; i++)
       burst(fresh_id(), far_deadline(), saturating_window(i));
     wait_stored(LANES, 20000);
@@ -1001,7 +1005,7 @@
 
     release_resets();
     check_reset_values("after power-on reset");
-    load_templates(shadow, 1'b1);
+    fill_templates(shadow, 1'b1);
 
     // Traffic with the lanes off: windows wait and only reports leave.
     short_id = fresh_id();
@@ -1208,7 +1212,7 @@
   // lane_supply_on tells that test when to hold the lane outputs unknown.
   task automatic test_power_cycle();
     int ids [8];
-    bring_up(1'b1, 1'b1);
+    bring_up(TEMPLATES_FULL, 1'b1);
     for (int i = 0; i < 8; i++) begin
       ids[i] = fresh_id();
       burst(ids[i], far_deadline());
