@@ -149,9 +149,10 @@ the order in which the template words are broadcast (interface
 specification, sections 7.3 and 11.2). The peak tracker's compare and update
 of the running maximum and its lag is a single-cycle loop with the magnitude
 squarer pipelined ahead of it. Because the last inverse stage writes in
-bit-reversed order, the two neighbours of the peak are read back from the
-work buffer at the end of each inverse transform, before the next transform
-overwrites it.
+bit-reversed order, the peak and its two neighbours are read back from the
+work buffer at the end of each inverse transform (three reads), before the
+next transform overwrites it. The tracker keeps only the maximum's magnitude
+and lag, so the peak's own sample is read again too.
 
 2.5 Batch
 ~~~~~~~~~
