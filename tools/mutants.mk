@@ -2,9 +2,6 @@
 # mutants.mk : equivalence proofs of the surviving mutants
 # ============================================================================
 
-MUTANT_DIR     ?= build/mutants
-MUTANT_THREADS ?= 3
-
 MUTANT_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
                $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
@@ -18,7 +15,7 @@ MUTANT_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_1
 # checker exits 0 for equivalent and 1 for not equivalent, and a proof
 # passes only with the exit listed here.
 MUTANT_PROOFS := tpl_bcast_69 capture_212 lane_control_76 divider_35 dispatcher_123 \
-                 march_engine_90 sram_512x32_25 lane_control_97
+                 march_engine_90 sram_512x32_25 lane_control_97 peak_tracker_41
 
 MUTANT_EXPECT_tpl_bcast_69    := 1
 MUTANT_EXPECT_capture_212     := 0
@@ -28,32 +25,15 @@ MUTANT_EXPECT_dispatcher_123  := 1
 MUTANT_EXPECT_march_engine_90 := 0
 MUTANT_EXPECT_sram_512x32_25  := 1
 MUTANT_EXPECT_lane_control_97 := 1
+MUTANT_EXPECT_peak_tracker_41 := 0
 
-# Proofs that the checker has not decided within their budget. Each is
-# expected to end equivalent, so mutant-proofs-open fails until all are.
-MUTANT_OPEN := march_engine_108 lane_control_101 peak_tracker_41 dispatcher_123_top tpl_bcast_69_top
+# Proofs that the checker has not decided within the budget of their job.
+# Each is expected to end equivalent, so mutant-proofs-open fails until all
+# are. march_engine_108 and dispatcher_123_readout are proved by SymbiYosys
+# instead (mk/mutants.mk).
+MUTANT_OPEN := march_engine_108 lane_control_101 dispatcher_123_readout tpl_bcast_69_pass
 
 $(foreach proof,$(MUTANT_OPEN),$(eval MUTANT_EXPECT_$(proof) := 0))
-
-MUTANT_PATCH_dispatcher_123_top := dispatcher_123
-MUTANT_PATCH_tpl_bcast_69_top   := tpl_bcast_69
-
-# ============================================================================
-# Sources of each compared level
-# ============================================================================
-
-MUTANT_PKG := rtl/pkg/stawell_pkg.sv
-
-MUTANT_RTL_divider      := rtl/top/divider.sv
-MUTANT_RTL_capture      := $(MUTANT_PKG) rtl/common/clock_gate.sv rtl/top/capture.sv
-MUTANT_RTL_tpl_bcast    := $(MUTANT_PKG) rtl/common/clock_gate.sv rtl/top/tpl_bcast.sv
-MUTANT_RTL_dispatcher   := $(MUTANT_PKG) rtl/top/dispatcher.sv
-MUTANT_RTL_lane_control := $(MUTANT_PKG) rtl/lane/lane_control.sv
-MUTANT_RTL_lane_bist    := rtl/common/clock_gate.sv rtl/common/march_engine.sv rtl/lane/lane_bist.sv
-MUTANT_RTL_stawell_lane := $(MUTANT_PKG) $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/lane/*.sv))
-MUTANT_RTL_stawell      := $(MUTANT_PKG) $(sort $(wildcard rtl/common/*.sv)) rtl/lane/stawell_lane.sv \
-                           $(sort $(wildcard rtl/top/*.sv))
-MUTANT_RTL_lane_held_reset := $(MUTANT_RTL_stawell_lane) tests/mutants/lane_held_reset.sv
 
 # The lanes stay black boxes at the top, compared at their pins
 MUTANT_BOXES_stawell := stawell_lane
@@ -109,10 +89,6 @@ endef
 mutant_comma := ,
 mutant_space := $(subst ,, )
 
-# A proof takes the patch of its own name unless MUTANT_PATCH_NAME names
-# another
-mutant_patch = $(or $(MUTANT_PATCH_$(1)),$(1))
-
 # The compared level is the top module that the job names
 mutant_level = $(shell sed -n "s/^verilog_design1_top: *'\(.*\)'/\1/p" tools/mutants/$(1).yaml)
 
@@ -131,9 +107,9 @@ define mutant_run
 	test $$failed -eq 0
 endef
 
-.PHONY: mutant-proofs mutant-proofs-open
-mutant-proofs:
-	$(call mutant_run,mutant-proofs,$(MUTANT_PROOFS))
+.PHONY: mutant-proofs-checker mutant-proofs-checker-open
+mutant-proofs-checker:
+	$(call mutant_run,mutant-proofs-checker,$(MUTANT_PROOFS))
 
-mutant-proofs-open:
-	$(call mutant_run,mutant-proofs-open,$(MUTANT_OPEN))
+mutant-proofs-checker-open:
+	$(call mutant_run,mutant-proofs-checker-open,$(MUTANT_OPEN))
