@@ -30,6 +30,7 @@ KIT_GDS   := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
 
 include tools/flow.mk
 -include tools/sim.mk
+include mk/mutants.mk
 -include tools/mutants.mk
 
 .PHONY: all ci ci-steps ci-flow bench-signoff equivalence early floorplan-check pictures power-sources \
