@@ -28,6 +28,10 @@ KIT_GDS   := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
 
 .DEFAULT_GOAL := all
 
+# make -n still runs a recipe line that calls $(MAKE). Such lines that would
+# start sign-off test this first and stop.
+DRY_RUN = $(findstring n,$(firstword -$(MAKEFLAGS)))
+
 include tools/flow.mk
 -include tools/sim.mk
 include mk/mutants.mk
@@ -248,7 +252,8 @@ test-long: sim-wrap
 SIGNOFF_FLAGS ?=
 
 signoff: $(LANE)/final.gds $(TOP)/final.gds views-top
-	signoff run signoff/stawell_lane.toml -j $(THREADS) $(SIGNOFF_FLAGS) > build/stawell_lane/signoff.log 2>&1; \
+	@if test -n "$(DRY_RUN)"; then echo "signoff: not started in a dry run"; exit 0; fi; \
+	  signoff run signoff/stawell_lane.toml -j $(THREADS) $(SIGNOFF_FLAGS) > build/stawell_lane/signoff.log 2>&1; \
 	  lane=$$?; tail -1 build/stawell_lane/signoff.log; \
 	  signoff run signoff/stawell.toml -j $(THREADS) $(SIGNOFF_FLAGS) > build/stawell/signoff.log 2>&1; \
 	  top=$$?; tail -1 build/stawell/signoff.log; \

@@ -44,7 +44,8 @@ handoff: $(HANDOFF_VIEWS) $(HANDOFF_CHECK)/check.log scripts/handoff_manifest.py
 # The models are timed with sign-off's parasitics. A failed sign-off still
 # leaves them, and the manifest then records its verdict.
 $(HANDOFF_SIGNOFF)/report.json: $(TOP)/final.def $(TOP)/final.gds
-	$(MAKE) --no-print-directory signoff || test -s $@
+	@if test -n "$(DRY_RUN)"; then echo "handoff: sign-off not started in a dry run"; exit 0; fi; \
+	  $(MAKE) --no-print-directory signoff || test -s $@
 
 $(SPEF_slow) $(SPEF_typ) $(SPEF_fast): $(HANDOFF_SIGNOFF)/report.json
 	@test -s $@ || { echo "handoff: sign-off left no $@"; exit 1; }
