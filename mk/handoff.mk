@@ -92,6 +92,7 @@ check-views: $(HANDOFF_CHECK)/check.log
 $(HANDOFF_CHECK)/check.log: $(foreach model,$(HANDOFF_MODELS),$(HANDOFF_CHECK)/$(model).txt) \
     $(HANDOFF_LIBS) scripts/check_views.py scripts/liberty.py
 	python3 scripts/check_views.py --tolerance $(VIEWS_TOLERANCE) --table $(HANDOFF_CHECK)/figures.rst \
+	  --reset-table $(HANDOFF_CHECK)/resets.rst \
 	  $(foreach model,$(HANDOFF_MODELS),$(call model_file,$(model))=$(HANDOFF_CHECK)/$(model).txt) \
 	  > $@.new 2>&1; status=$$?; cat $@.new; test $$status -eq 0 && mv $@.new $@
 

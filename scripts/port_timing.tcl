@@ -127,8 +127,17 @@ foreach port [get_ports -filter "direction == input" *] {
     } else {
       set figure [expr {$latency + $margin - $delay}]
     }
+    set endpoint [get_full_name [get_property $path_end endpoint]]
     puts $report [format "input %s %s %s %s %s %.4f %s" $name $clock_name $edge \
-      [$path_end min_max] $kind $figure [get_full_name [get_property $path_end endpoint]]]
+      [$path_end min_max] $kind $figure $endpoint]
+
+    # A maximum delay that ignores clock latency (the resets) has no form in
+    # a timing model, which gives the clocked check at the same pins instead.
+    # That clocked figure is written beside it, for the model to be held to.
+    if {[$path_end is_path_delay] && $clock_edge ne "NULL" && [$path_end min_max] eq "max"} {
+      puts $report [format "input %s %s %s max %s %.4f %s" $name $clock_name $edge \
+        [$path_end check_role] [expr {$delay + $margin - $latency}] $endpoint]
+    }
   }
 }
 
