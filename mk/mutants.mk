@@ -45,22 +45,58 @@ MUTANT_PATCH_tpl_bcast_69_pass      := tpl_bcast_69
 # ============================================================================
 
 # The equivalence checker found no relation for these comparisons within
-# its budget, so the same two levels are compared by SymbiYosys's PDR engine
-# on a miter. The clock gates become enables, an asynchronous clear acts in
-# the cycle that it asserts, and a register without a reset starts at any
-# value in each design on its own. tests/mutants/proof_harness.sv holds the
-# reset for two cycles and leaves it free afterwards, as the checker's jobs
-# do. Each passes only with exit 0.
-MUTANT_FORMAL := march_engine_108 dispatcher_123_readout
+# its budget, so the same two levels are compared by SymbiYosys on a miter.
+# The clock gates become enables, an asynchronous clear acts in the cycle
+# that it asserts, and a register without a reset starts at any value in each
+# design on its own. A harness holds the reset for two cycles and leaves it
+# free afterwards, as the checker's jobs do, and asserts that the outputs
+# agree from then on. Each passes only with exit 0.
+MUTANT_FORMAL := march_engine_108 dispatcher_123_readout tpl_bcast_69_pass lane_control_101
 
-# Left undecided by PDR after 900 s
-MUTANT_FORMAL_OPEN := tpl_bcast_69_pass
+MUTANT_FORMAL_OPEN :=
 
 MUTANT_FORMAL_LEVEL_march_engine_108       := bist_held_reset
 MUTANT_FORMAL_LEVEL_dispatcher_123_readout := pick_readout
 MUTANT_FORMAL_LEVEL_tpl_bcast_69_pass      := template_pass
+MUTANT_FORMAL_LEVEL_lane_control_101       := control_peak_held_reset
 
-MUTANT_FORMAL_CELLS := tests/mutants/kit_cells.v tests/mutants/proof_harness.sv
+# PDR decides the first two on the outputs alone. The other two were left
+# undecided by PDR after 45 minutes, and are proved by induction instead:
+# every register but those listed as free becomes an output of the miter,
+# so that both copies must hold the same state, and the harness asserts
+# invariants over the listed golden signals, which the same run proves.
+MUTANT_FORMAL_HARNESS_tpl_bcast_69_pass := template_pass_harness
+MUTANT_FORMAL_ENGINE_tpl_bcast_69_pass  := smtbmc yices
+MUTANT_FORMAL_FREE_tpl_bcast_69_pass    := u_bcast.cand_q
+MUTANT_FORMAL_SHOWN_tpl_bcast_69_pass   := u_bcast.pending u_bcast.lead_count u_bcast.read_valid \
+                                           u_bcast.read_delay u_bcast.word_index pass_lead u_seq.cmd_cand \
+                                           u_seq.state u_seq.done_seen u_seq.cmd_start u_seq.cmd_op
+
+MUTANT_FORMAL_HARNESS_lane_control_101 := control_peak_harness
+MUTANT_FORMAL_ENGINE_lane_control_101  := smtbmc yices
+MUTANT_FORMAL_FREE_lane_control_101    := u_control.cand u_peak.square_in_q u_peak.square_re_q \
+                                          u_peak.square_im_q u_peak.magnitude_q u_peak.maximum_q u_peak.lag_q \
+                                          u_peak.peak_sample_q
+MUTANT_FORMAL_SHOWN_lane_control_101   := u_control.busy u_control.op u_control.stage u_control.count \
+                                          u_control.record u_peak.input_valid u_peak.square_valid \
+                                          u_peak.magnitude_valid u_peak.position u_peak.step u_peak.pk_valid \
+                                          u_peak.pk_last
+
+MUTANT_FORMAL_CELLS := tests/mutants/kit_cells.v tests/mutants/proof_harness.sv \
+                       tests/mutants/template_pass_harness.sv tests/mutants/control_peak_harness.sv
+
+mutant_formal_harness = $(or $(MUTANT_FORMAL_HARNESS_$(1)),proof_harness)
+mutant_formal_engine  = $(or $(MUTANT_FORMAL_ENGINE_$(1)),abc pdr)
+
+# $(call mutant_formal_expose,NAME)
+mutant_formal_expose = $(if $(MUTANT_FORMAL_FREE_$(1)), \
+  expose -dff golden/w:* $(foreach reg,$(MUTANT_FORMAL_FREE_$(1)),golden/w:$(reg) %d); \
+  expose -dff mutant/w:* $(foreach reg,$(MUTANT_FORMAL_FREE_$(1)),mutant/w:$(reg) %d);)
+
+# $(call mutant_formal_show,NAME)
+mutant_formal_show = $(if $(MUTANT_FORMAL_FREE_$(1)), \
+  expose $(foreach reg,$(MUTANT_FORMAL_FREE_$(1)),miter/w:gold.$(reg) miter/w:gate.$(reg)) \
+  $(foreach signal,$(MUTANT_FORMAL_SHOWN_$(1)),miter/w:gold.$(signal));)
 
 # $(call mutant_formal_read,LEVEL,NAME,OUT)
 mutant_formal_read = read_slang --top $(1) tests/mutants/kit_cells.v $(MUTANT_RTL_$(1)); \
@@ -82,13 +118,15 @@ mutant-proof-$(1)_formal: tests/mutants/$(call mutant_patch,$(1)).patch $(MUTANT
 	  -p "$(call mutant_formal_read,$(MUTANT_FORMAL_LEVEL_$(1)),mutant,../mutant.il)" > /dev/null \
 	  || { tail -5 ../mutant.log; exit 1; }
 	@cd $(MUTANT_DIR)/$(1)_formal && yosys -q -l miter.log \
-	  -p "read_rtlil golden.il; read_rtlil mutant.il; miter -equiv -flatten golden mutant miter; \
-	  hierarchy -top miter; write_rtlil miter.il" > /dev/null
-	@cp tests/mutants/proof_harness.sv $(MUTANT_DIR)/$(1)_formal/
-	@printf '%s\n' "[options]" "mode prove" "" "[engines]" "abc pdr" "" "[script]" \
-	  "read_rtlil miter.il" "read_verilog -sv -formal proof_harness.sv" "prep -top proof_harness" \
-	  "flatten" "setundef -undriven -anyseq" "" "[files]" "miter.il" "proof_harness.sv" \
-	  > $(MUTANT_DIR)/$(1)_formal/proof.sby
+	  -p "read_rtlil golden.il; read_rtlil mutant.il; $(call mutant_formal_expose,$(1)) \
+	  miter -equiv -flatten golden mutant miter; hierarchy -top miter; $(call mutant_formal_show,$(1)) \
+	  write_rtlil miter.il" > /dev/null || { tail -5 $(MUTANT_DIR)/$(1)_formal/miter.log; exit 1; }
+	@cp tests/mutants/$(call mutant_formal_harness,$(1)).sv $(MUTANT_DIR)/$(1)_formal/
+	@printf '%s\n' "[options]" "mode prove" $(if $(MUTANT_FORMAL_FREE_$(1)),"depth 4") "" \
+	  "[engines]" "$(call mutant_formal_engine,$(1))" "" "[script]" \
+	  "read_rtlil miter.il" "read_verilog -sv -formal $(call mutant_formal_harness,$(1)).sv" \
+	  "prep -top $(call mutant_formal_harness,$(1))" "flatten" "setundef -undriven -anyseq" "" \
+	  "[files]" "miter.il" "$(call mutant_formal_harness,$(1)).sv" > $(MUTANT_DIR)/$(1)_formal/proof.sby
 	@cd $(MUTANT_DIR)/$(1)_formal && start=$$$$(date +%s); \
 	  sby -f proof.sby > run.log 2>&1; status=$$$$?; \
 	  echo "$(1)_formal: exit $$$$status, expected 0, $$$$(($$$$(date +%s) - start)) s"; \
@@ -102,22 +140,17 @@ $(foreach proof,$(MUTANT_FORMAL) $(MUTANT_FORMAL_OPEN),$(eval $(call mutant_form
 # All proofs
 # ============================================================================
 
-# The checker's proofs run one at a time on MUTANT_THREADS threads, and the
-# formal ones side by side on one thread each. Every proof runs even when
-# an earlier one fails.
+# The checker's proofs run one at a time on MUTANT_THREADS threads, beside
+# the formal ones, which run side by side on one thread each. Every proof
+# runs even when another fails. The open targets retry the checker's jobs
+# that it left undecided, and any formal proof still undecided.
 .PHONY: mutant-proofs mutant-proofs-open mutant-proofs-formal mutant-proofs-formal-open
 
 mutant-proofs:
-	@status=0; \
-	$(MAKE) --no-print-directory mutant-proofs-checker || status=1; \
-	$(MAKE) --no-print-directory mutant-proofs-formal || status=1; \
-	test $$status -eq 0
+	@$(MAKE) --no-print-directory -k -O -j 2 mutant-proofs-checker mutant-proofs-formal
 
 mutant-proofs-open:
-	@status=0; \
-	$(MAKE) --no-print-directory mutant-proofs-checker-open || status=1; \
-	$(MAKE) --no-print-directory mutant-proofs-formal-open || status=1; \
-	test $$status -eq 0
+	@$(MAKE) --no-print-directory -k -O -j 2 mutant-proofs-checker-open mutant-proofs-formal-open
 
 # $(call mutant_formal_run,TARGET,PROOFS)
 define mutant_formal_run
@@ -134,4 +167,4 @@ mutant-proofs-formal:
 	$(call mutant_formal_run,mutant-proofs-formal,$(MUTANT_FORMAL))
 
 mutant-proofs-formal-open:
-	$(call mutant_formal_run,mutant-proofs-formal-open,$(MUTANT_FORMAL_OPEN))
+	$(if $(MUTANT_FORMAL_OPEN),$(call mutant_formal_run,mutant-proofs-formal-open,$(MUTANT_FORMAL_OPEN)),@echo "mutant-proofs-formal-open: none open")
