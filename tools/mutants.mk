@@ -28,9 +28,8 @@ MUTANT_EXPECT_lane_control_97 := 1
 MUTANT_EXPECT_peak_tracker_41 := 0
 
 # Proofs that the checker has not decided within the budget of their job.
-# Each is expected to end equivalent, so mutant-proofs-open fails until all
-# are. march_engine_108 and dispatcher_123_readout are proved by SymbiYosys
-# instead (mk/mutants.mk).
+# Each is expected to end equivalent, so mutant-proofs-checker-open fails
+# until all are. SymbiYosys proves all four instead (mk/mutants.mk).
 MUTANT_OPEN := march_engine_108 lane_control_101 dispatcher_123_readout tpl_bcast_69_pass
 
 $(foreach proof,$(MUTANT_OPEN),$(eval MUTANT_EXPECT_$(proof) := 0))
