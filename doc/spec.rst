@@ -666,8 +666,12 @@ that reason.
 
 The project's own scripts measure what the sign-off command does not. They
 cover utilization, channel widths, the tap count, the combined IR drop of
-both levels times 1.25, flat timing across the hierarchy, chain balance and
-the template broadcast latency. They also run a scan shift simulation
+both levels times 1.25, flat timing across the hierarchy, chain balance,
+the template broadcast latency and the antenna ratios of both GDS files.
+The antenna check runs the kit's deck with only diodes of over 0.16 um2
+relaxing a net's ratio, because the kit's deck also counts a driver that
+only a higher metal joins, which leaves a missing diode at a lane's edge
+unseen. They also run a scan shift simulation
 through every chain, a four-state simulation in which no control output is
 unknown after reset, a lane power cycle on the final netlist and memory
 BIST on the final netlist. The power intent is read by the layout tool's
@@ -681,15 +685,30 @@ edited tables, and has no fault entry.
 11.3 Surviving mutants
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Each mutant that survived the testbench in the sign-off draws of run 12 is
-applied to a copy of the RTL and compared with the unchanged RTL by the
-equivalence checker (``make mutant-proofs``). A comparison starts from a
+Eleven mutants survived the testbench in the sign-off draws of runs 12 and
+17. Two of them are now caught by testbench checks: the count of every
+lane memory's reads and writes in each batch, and a late-element fault that
+the ``mbist`` run plants in lane 0's work buffer 1. The other nine survive
+run 20 and are compared with the unchanged RTL (``make mutant-proofs``).
+Each comparison applies the mutant to a copy of the RTL, starts from a
 reset held for two clock edges, lets the reset assert again at any time,
 and holds ``scan_en`` at 0. A register that the mutant leaves without reset
-may power up at any value, and SRAMs and black boxes are compared at their
-pins. The compared level is the smallest module at whose ports the mutant
-can differ, or the lane where only the lane's own logic can hide it. The
-results are listed below.
+may start at any value, and SRAMs and black boxes are compared at their
+pins. The compared level is the smallest module, or group of modules, at
+whose ports the mutant can differ. A group is a wrapper that connects the
+real modules as the design does and leaves every other input free, except
+for a condition that the RTL guarantees and the wrapper states. The
+equivalence checker makes each comparison. Where it found no relation
+between the registers within its budget, SymbiYosys makes the same
+comparison on a miter of the two levels (marked "formal"): its PDR engine on
+the outputs alone, or, where PDR was undecided after 45 minutes, induction
+over four cycles on a miter that compares every register but the listed
+free ones, with invariants that the same run proves (marked "induction").
+The PDR flow finds the counterexample of ``tpl_bcast.sv:69`` at its own
+module in 2 s. The induction harnesses fail on a deliberately wrong
+mutant (the candidate loaded inverted) of either group, in the base case at
+step 11 for the template group and in the induction step for lane control.
+All nine are shown equivalent at their level, as listed below.
 
 .. table:: Surviving mutants and their comparison
 
@@ -709,40 +728,51 @@ results are listed below.
    ``march_engine.sv:90``   ``drain_count[1]`` inverted  equivalent (lane BIST)     With a read latency of 2 the drain runs 2, 3, 0
                             outside the running state                               instead of 2, 1, 0 and ends in the same cycle. The
                                                                                     count is reloaded before each drain.
-   ``tpl_bcast.sv:69``      ``cand_q`` loads             not equivalent (template   ``bcast_data`` shows another template memory while
-                            ``pass_cand`` in every cycle broadcast)                 ``bcast_valid`` is low, from the first edge after
-                            without a pass start                                    reset at which ``pass_cand`` is not 0 and no pass
-                                                                                    starts. A read takes the stale ``cand_q`` only if
-                                                                                    a command is issued within 515 cycles of an
-                                                                                    inverse start. With the lanes as black boxes the
-                                                                                    top is undecided after 200 s.
-   ``dispatcher.sv:123``    ``pick_slots`` not cleared   not equivalent             ``pick_slots`` keeps the last batch's slots while
-                            when a decision starts       (dispatcher)               the next decision runs. The read-out takes it only
-                                                                                    at ``dispatch`` and masks the unpicked lanes. The
-                                                                                    top is undecided after 200 s.
-   ``sram_512x32.sv:25``    ``A_BIST_CLK`` of work       not equivalent (lane, SRAM The pin is inverted from the first cycle. The
-                            buffer 1 inverted            pin)                       macro uses it only while its own BIST runs, when
-                                                                                    the BIST port is then clocked on the falling edge.
-   ``lane_control.sv:97``   read window of 520 words     not equivalent (lane, SRAM Every stage keeps its source SRAM reading for 5
-                                                         pins)                      more counts (7 in the multiply stage). The first
-                                                                                    extra read comes at count 512 of a forward command
-                                                                                    taken right after reset.
-   ``march_engine.sv:108``  ``check_valid`` without      undecided (lane, reset     The BIST clock runs while ``rst_n`` is low, so
-                            reset                        held for 4 edges, 200 s)   three edges of reset clear ``check_valid``. A
-                                                                                    reset with fewer edges during a BIST read leaves
-                                                                                    it set, so the next BIST can report memory 0 as
-                                                                                    failed.
-   ``lane_control.sv:101``  ``cand`` without reset       undecided (lane, reset     ``cand`` is loaded by every start and read only
-                                                         held for 4 edges, 200 s)   into beat 0 of a peak record, which follows an
-                                                                                    inverse command.
-   ``peak_tracker.sv:41``   ``input_valid`` without      undecided (lane, reset     One edge of reset clears ``input_valid``, and
-                            reset                        held for 4 edges, 200 s)   ``peak_clear`` zeroes ``position`` before a
-                                                                                    record's samples.
+   ``march_engine.sv:108``  ``check_valid`` without      equivalent (lane BIST,     The BIST clock runs while ``rst_n`` is low and
+                            reset                        reset held for 4 edges,    ``bist_ren`` is then 0, so every edge of reset
+                                                         formal)                    shifts a 0 into the three bits of ``check_valid``
+                                                                                    and three edges clear it. The checker was
+                                                                                    undecided after 600 s.
+   ``peak_tracker.sv:41``   ``input_valid`` without      equivalent (peak tracker,  Lane control decodes ``sample_valid`` from
+                            reset                        reset held for 4 edges)    ``busy``, which the reset clears, so one edge of
+                                                                                    reset clears ``input_valid``. The registers after
+                                                                                    it are reset.
+   ``dispatcher.sv:123``    ``pick_slots`` not cleared   not equivalent             ``pick_slots`` keeps the last batch's slots at and
+                            when a decision starts       (dispatcher), equivalent   above ``pick_count``, which restarts from 0 with
+                                                         (dispatcher and read-out,  every decision. The read-out loads every lane's
+                                                         formal)                    slot at ``dispatch`` but uses it only where
+                                                                                    ``lane_loaded``, its copy of ``pick_mask``, is
+                                                                                    set. The checker passed on one thread (72 s) and
+                                                                                    was undecided on three (273 s).
+   ``tpl_bcast.sv:69``      ``cand_q`` loads             not equivalent (template   ``cand_q`` differs only in the cycle after a pass
+                            ``pass_cand`` in every cycle broadcast), equivalent     start and while the sequencer's candidate is 3
+                            without a pass start         (sequencer, broadcast,     outside a pass. The sequencer keeps its candidate
+                                                         lane port and registers,   until its next command, which waits for
+                                                         induction, free            ``lane_done``, and no lane reports done before the
+                                                         ``cand_q``)                518-cycle broadcast of an inverse command has
+                                                                                    ended. The invariants fix the read window's shape,
+                                                                                    keep the sequencer waiting through it, and tie
+                                                                                    both copies of ``cand_q`` to the candidate from
+                                                                                    its second cycle on.
+   ``lane_control.sv:101``  ``cand`` without reset       equivalent (lane control   ``cand`` is loaded by every start and read only
+                                                         and peak tracker, reset    into beat 0 of a peak record. A record needs
+                                                         held for 4 edges,          ``position`` at 511, which takes 512 samples of
+                                                         induction, free ``cand``   an inverse command, so a start has loaded
+                                                         and the tracker's          ``cand`` first. The invariants tie the tracker's
+                                                         unreset datapath)          valid bits and position to the count of the last
+                                                                                    inverse stage and list the states of the record.
+   ``sram_512x32.sv:25``    ``A_BIST_CLK`` of work       caught by the testbench    The late-element fault in lane 0's work buffer 1
+                            buffer 1 inverted            (``mbist``)                is found only by the first read of the last March
+                                                                                    element, which the inverted BIST clock shifts.
+   ``lane_control.sv:97``   read window of 520 words     caught by the testbench    Every stage keeps its source SRAM reading for
+                                                         (every run)                extra counts, so the reads of each batch exceed
+                                                                                    the counts of the stage rule.
    ======================== ============================ ========================== ==================================================
 
-An undecided comparison does not count as shown, and the reasoning in its
-row has not been checked by any tool. The lane comparisons marked "reset
-held for 4 edges" let the lane's reset assert at any time but release it
-only after four edges of ``dsp_clk``. The top's reset register and the
-minimum reset length of the interface specification, section 3, hold the
-lane's reset far longer.
+An undecided comparison would not count as shown. The comparisons marked "reset held
+for 4 edges" let the lane's reset assert at any time but release it only
+after four edges of ``dsp_clk``. The top holds it for at least 16 edges:
+the reset pins last at least 160 ns (interface specification, section 3),
+which is 18 edges, and a ``LANE_RESET`` pulse needs two ``POWER`` writes,
+whose requests reach ``dsp_clk`` one request and acknowledge handshake
+apart (135 ns).
