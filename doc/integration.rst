@@ -57,72 +57,121 @@ setup or hold requirement, a shorter latest or a longer earliest clock to
 output). The worst ports of each model are given below, as the model and
 the block give them.
 
-.. table:: Timing models against the block at its ports, run 17 (ns)
+.. table:: Timing models against the block at its ports, run 21's parasitics (ns)
 
-   ========== ====== ======= ================ ======= ======= ====================
-   mode       corner clock   figure           model   block   worst port
-   ========== ====== ======= ================ ======= ======= ====================
-   func       fast   dsp_clk hold             0.953   0.953   ``s_axis_tvalid``
-   func       fast   dsp_clk output, latest   2.858   2.856   ``scan_out[3]``
-   func       fast   dsp_clk output, earliest 1.321   1.322   ``s_axis_tready``
-   func       fast   dsp_clk setup            1.079   1.079   ``scan_in[15]``
-   func       fast   hclk    hold             -0.106  -0.109  ``ahb_hwdata[23]``
-   func       fast   hclk    output, latest   0.682   0.682   ``ahb_hrdata[10]``
-   func       fast   hclk    output, earliest 0.461   0.461   ``ahb_hrdata[6]``
-   func       fast   hclk    setup            1.099   1.099   ``ahb_haddr[0]``
-   func       typ    dsp_clk hold             1.405   1.404   ``s_axis_tvalid``
-   func       typ    dsp_clk output, latest   4.529   4.525   ``scan_out[3]``
-   func       typ    dsp_clk output, earliest 1.976   1.976   ``s_axis_tready``
-   func       typ    dsp_clk setup            1.820   1.819   ``scan_in[15]``
-   func       typ    hclk    hold             -0.206  -0.211  ``ahb_hwdata[23]``
-   func       typ    hclk    output, latest   1.075   1.074   ``ahb_hrdata[10]``
-   func       typ    hclk    output, earliest 0.693   0.693   ``ahb_hrdata[6]``
-   func       typ    hclk    setup            1.842   1.843   ``ahb_haddr[0]``
-   func       slow   dsp_clk hold             2.209   2.208   ``s_axis_tvalid``
-   func       slow   dsp_clk output, latest   7.471   7.466   ``scan_out[3]``
-   func       slow   dsp_clk output, earliest 3.136   3.135   ``s_axis_tready``
-   func       slow   dsp_clk setup            3.209   3.206   ``scan_in[14]``
-   func       slow   hclk    hold             -0.384  -0.392  ``ahb_hwdata[23]``
-   func       slow   hclk    output, latest   1.774   1.773   ``ahb_hrdata[10]``
-   func       slow   hclk    output, earliest 1.129   1.129   ``ahb_hrdata[6]``
-   func       slow   hclk    setup            3.237   3.237   ``ahb_haddr[0]``
-   scan_shift slow   dsp_clk hold             2.209   2.208   ``s_axis_tvalid``
-   scan_shift slow   dsp_clk output, latest   8.221   8.228   ``scan_out[15]``
-   scan_shift slow   dsp_clk output, earliest 3.136   3.135   ``s_axis_tready``
-   scan_shift slow   dsp_clk setup            4.378   4.378   ``dsp_rst_n``
-   scan_shift slow   hclk    hold             0.002   0.002   ``scan_in[0]``
-   scan_shift slow   hclk    output, latest   1.774   1.773   ``ahb_hrdata[10]``
-   scan_shift slow   hclk    output, earliest 1.129   1.129   ``ahb_hrdata[6]``
-   scan_shift slow   hclk    setup            3.237   3.237   ``ahb_haddr[0]``
-   scan_shift fast   dsp_clk hold             0.953   0.953   ``s_axis_tvalid``
-   scan_shift fast   dsp_clk output, latest   3.170   3.170   ``scan_out[15]``
-   scan_shift fast   dsp_clk output, earliest 1.321   1.322   ``s_axis_tready``
-   scan_shift fast   dsp_clk setup            1.409   1.409   ``dsp_rst_n``
-   scan_shift fast   hclk    hold             0.031   0.031   ``scan_in[0]``
-   scan_shift fast   hclk    output, latest   0.682   0.682   ``ahb_hrdata[10]``
-   scan_shift fast   hclk    output, earliest 0.461   0.461   ``ahb_hrdata[6]``
-   scan_shift fast   hclk    setup            1.099   1.099   ``ahb_haddr[0]``
-   mbist      slow   dsp_clk hold             2.209   2.208   ``s_axis_tvalid``
-   mbist      slow   dsp_clk output, latest   8.221   8.228   ``scan_out[15]``
-   mbist      slow   dsp_clk output, earliest 3.136   3.135   ``s_axis_tready``
-   mbist      slow   dsp_clk setup            3.209   3.206   ``scan_in[14]``
-   mbist      slow   hclk    hold             -0.384  -0.392  ``ahb_hwdata[23]``
-   mbist      slow   hclk    output, latest   1.774   1.773   ``ahb_hrdata[10]``
-   mbist      slow   hclk    output, earliest 1.129   1.129   ``ahb_hrdata[6]``
-   mbist      slow   hclk    setup            3.237   3.237   ``ahb_haddr[0]``
-   mbist      fast   dsp_clk hold             0.953   0.953   ``s_axis_tvalid``
-   mbist      fast   dsp_clk output, latest   3.170   3.170   ``scan_out[15]``
-   mbist      fast   dsp_clk output, earliest 1.321   1.322   ``s_axis_tready``
-   mbist      fast   dsp_clk setup            1.079   1.079   ``scan_in[15]``
-   mbist      fast   hclk    hold             -0.106  -0.109  ``ahb_hwdata[23]``
-   mbist      fast   hclk    output, latest   0.682   0.682   ``ahb_hrdata[10]``
-   mbist      fast   hclk    output, earliest 0.461   0.461   ``ahb_hrdata[6]``
-   mbist      fast   hclk    setup            1.099   1.099   ``ahb_haddr[0]``
-   ========== ====== ======= ================ ======= ======= ====================
+   ========== ====== ======= ================ ====== ====== ==================
+   mode       corner clock   figure           model  block  worst port
+   ========== ====== ======= ================ ====== ====== ==================
+   func       fast   dsp_clk hold             0.953  0.953  ``s_axis_tvalid``
+   func       fast   dsp_clk output, latest   2.858  2.856  ``scan_out[3]``
+   func       fast   dsp_clk output, earliest 1.321  1.322  ``s_axis_tready``
+   func       fast   dsp_clk setup            1.079  1.079  ``scan_in[15]``
+   func       fast   hclk    hold             -0.106 -0.109 ``ahb_hwdata[23]``
+   func       fast   hclk    output, latest   0.682  0.682  ``ahb_hrdata[10]``
+   func       fast   hclk    output, earliest 0.461  0.461  ``ahb_hrdata[6]``
+   func       fast   hclk    setup            1.099  1.099  ``ahb_haddr[0]``
+   func       typ    dsp_clk hold             1.405  1.404  ``s_axis_tvalid``
+   func       typ    dsp_clk output, latest   4.529  4.525  ``scan_out[3]``
+   func       typ    dsp_clk output, earliest 1.976  1.976  ``s_axis_tready``
+   func       typ    dsp_clk setup            1.820  1.819  ``scan_in[15]``
+   func       typ    hclk    hold             -0.206 -0.211 ``ahb_hwdata[23]``
+   func       typ    hclk    output, latest   1.075  1.074  ``ahb_hrdata[10]``
+   func       typ    hclk    output, earliest 0.693  0.693  ``ahb_hrdata[6]``
+   func       typ    hclk    setup            1.842  1.843  ``ahb_haddr[0]``
+   func       slow   dsp_clk hold             2.209  2.208  ``s_axis_tvalid``
+   func       slow   dsp_clk output, latest   7.471  7.466  ``scan_out[3]``
+   func       slow   dsp_clk output, earliest 3.136  3.135  ``s_axis_tready``
+   func       slow   dsp_clk setup            3.209  3.206  ``scan_in[14]``
+   func       slow   hclk    hold             -0.384 -0.392 ``ahb_hwdata[23]``
+   func       slow   hclk    output, latest   1.774  1.773  ``ahb_hrdata[10]``
+   func       slow   hclk    output, earliest 1.129  1.129  ``ahb_hrdata[6]``
+   func       slow   hclk    setup            3.237  3.237  ``ahb_haddr[0]``
+   scan_shift slow   dsp_clk hold             2.209  2.208  ``s_axis_tvalid``
+   scan_shift slow   dsp_clk output, latest   8.221  8.228  ``scan_out[15]``
+   scan_shift slow   dsp_clk output, earliest 3.136  3.135  ``s_axis_tready``
+   scan_shift slow   dsp_clk setup            4.378  4.378  ``dsp_rst_n``
+   scan_shift slow   hclk    hold             0.002  0.002  ``scan_in[0]``
+   scan_shift slow   hclk    output, latest   1.774  1.773  ``ahb_hrdata[10]``
+   scan_shift slow   hclk    output, earliest 1.129  1.129  ``ahb_hrdata[6]``
+   scan_shift slow   hclk    setup            3.237  3.237  ``ahb_haddr[0]``
+   scan_shift fast   dsp_clk hold             0.953  0.953  ``s_axis_tvalid``
+   scan_shift fast   dsp_clk output, latest   3.170  3.170  ``scan_out[15]``
+   scan_shift fast   dsp_clk output, earliest 1.321  1.322  ``s_axis_tready``
+   scan_shift fast   dsp_clk setup            1.409  1.409  ``dsp_rst_n``
+   scan_shift fast   hclk    hold             0.031  0.031  ``scan_in[0]``
+   scan_shift fast   hclk    output, latest   0.682  0.682  ``ahb_hrdata[10]``
+   scan_shift fast   hclk    output, earliest 0.461  0.461  ``ahb_hrdata[6]``
+   scan_shift fast   hclk    setup            1.099  1.099  ``ahb_haddr[0]``
+   mbist      slow   dsp_clk hold             2.209  2.208  ``s_axis_tvalid``
+   mbist      slow   dsp_clk output, latest   8.221  8.228  ``scan_out[15]``
+   mbist      slow   dsp_clk output, earliest 3.136  3.135  ``s_axis_tready``
+   mbist      slow   dsp_clk setup            4.378  4.378  ``dsp_rst_n``
+   mbist      slow   hclk    hold             -0.384 -0.392 ``ahb_hwdata[23]``
+   mbist      slow   hclk    output, latest   1.774  1.773  ``ahb_hrdata[10]``
+   mbist      slow   hclk    output, earliest 1.129  1.129  ``ahb_hrdata[6]``
+   mbist      slow   hclk    setup            3.237  3.237  ``ahb_haddr[0]``
+   mbist      fast   dsp_clk hold             0.953  0.953  ``s_axis_tvalid``
+   mbist      fast   dsp_clk output, latest   3.170  3.170  ``scan_out[15]``
+   mbist      fast   dsp_clk output, earliest 1.321  1.322  ``s_axis_tready``
+   mbist      fast   dsp_clk setup            1.409  1.409  ``dsp_rst_n``
+   mbist      fast   hclk    hold             -0.106 -0.109 ``ahb_hwdata[23]``
+   mbist      fast   hclk    output, latest   0.682  0.682  ``ahb_hrdata[10]``
+   mbist      fast   hclk    output, earliest 0.461  0.461  ``ahb_hrdata[6]``
+   mbist      fast   hclk    setup            1.099  1.099  ``ahb_haddr[0]``
+   ========== ====== ======= ================ ====== ====== ==================
 
 The reset ports are bounded inside the block by maximum delays that ignore
-clock latency, and the models give recovery arcs for them instead, so
-these two were not compared. The SPEF is written once, because the kit's
+clock latency, which a timing model cannot state. The models give each
+reset port a setup arc against its clock instead (and a hold arc in scan
+shift), which is the block's recovery or removal check at the same pins
+with the clock insertion taken off. The model check holds these arcs to
+the block's clocked figures by the same rule, listed below. A chip that
+bounds its reset distribution by a maximum delay that ignores clock
+latency would, through these arcs, credit the block's clock insertion
+delay (at the slow corner 2.436 ns of ``dsp_clk`` and 0.306 ns of ``hclk``
+at the first reset synchronizer flops). The reset ports should therefore
+be timed at the chip as clocked checks, or with those insertion delays
+added.
+
+The reset arcs are given below. The lanes' own views state their reset
+recovery as a setup arc, so the block's check at ``u_lane3/rst_n`` reads as
+setup.
+
+.. table:: Reset arcs of the timing models against the block, run 21's parasitics (ns)
+
+   ========== ====== ============= ===== ======= =========== ====== ======
+   mode       corner port          arc   clock   block check model  block
+   ========== ====== ============= ===== ======= =========== ====== ======
+   func       fast   ``dsp_rst_n`` setup dsp_clk recovery    -0.161 -0.161
+   func       fast   ``dsp_rst_n`` setup hclk    recovery    0.731  0.731
+   func       fast   ``hresetn``   setup hclk    recovery    0.042  0.042
+   func       typ    ``dsp_rst_n`` setup dsp_clk recovery    -0.288 -0.288
+   func       typ    ``dsp_rst_n`` setup hclk    recovery    1.063  1.064
+   func       typ    ``hresetn``   setup hclk    recovery    0.088  0.089
+   func       slow   ``dsp_rst_n`` setup dsp_clk recovery    -0.484 -0.483
+   func       slow   ``dsp_rst_n`` setup hclk    recovery    1.675  1.675
+   func       slow   ``hresetn``   setup hclk    recovery    0.179  0.180
+   scan_shift slow   ``dsp_rst_n`` hold  dsp_clk removal     1.655  1.654
+   scan_shift slow   ``dsp_rst_n`` setup dsp_clk setup       4.378  4.378
+   scan_shift slow   ``dsp_rst_n`` hold  hclk    removal     -1.440 -1.440
+   scan_shift slow   ``dsp_rst_n`` setup hclk    recovery    1.675  1.675
+   scan_shift slow   ``hresetn``   hold  hclk    removal     -0.086 -0.086
+   scan_shift slow   ``hresetn``   setup hclk    recovery    0.934  0.934
+   scan_shift fast   ``dsp_rst_n`` hold  dsp_clk removal     0.691  0.691
+   scan_shift fast   ``dsp_rst_n`` setup dsp_clk setup       1.409  1.409
+   scan_shift fast   ``dsp_rst_n`` hold  hclk    removal     -0.625 -0.625
+   scan_shift fast   ``dsp_rst_n`` setup hclk    recovery    0.731  0.731
+   scan_shift fast   ``hresetn``   hold  hclk    removal     -0.002 -0.002
+   scan_shift fast   ``hresetn``   setup hclk    recovery    0.333  0.333
+   mbist      slow   ``dsp_rst_n`` setup dsp_clk setup       4.378  4.378
+   mbist      slow   ``dsp_rst_n`` setup hclk    recovery    1.675  1.675
+   mbist      slow   ``hresetn``   setup hclk    recovery    0.934  0.934
+   mbist      fast   ``dsp_rst_n`` setup dsp_clk setup       1.409  1.409
+   mbist      fast   ``dsp_rst_n`` setup hclk    recovery    0.731  0.731
+   mbist      fast   ``hresetn``   setup hclk    recovery    0.333  0.333
+   ========== ====== ============= ===== ======= =========== ====== ======
+
+The SPEF is written once, because the kit's
 extraction rules hold one model. Sign-off raises its capacitance by 12% at
 the slow corner and lowers it by 12% at the fast one.
 
@@ -356,8 +405,6 @@ are checked in their own sign-off run, at the GDS that the top uses.
 
 - The chip-level flat timing with these models, and the models' accuracy
   beyond the block's ports, are not the block's to check.
-- The reset ports' model arcs were not compared with the block's timing
-  (section 1).
 - DRC density was not checked, and the kit's extra rules were left out of
   the top's DRC run (they run on one core and took over half an hour).
 - No silicon, no SPICE-level simulation and no dynamic IR drop analysis

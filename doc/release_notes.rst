@@ -1,6 +1,44 @@
 .. ==========================================================================
-.. release_notes.rst : release 1.0 of the block
+.. release_notes.rst : releases of the block
 .. ==========================================================================
+
+Stawell-PTE release 1.1
+=======================
+
+1. Release
+----------
+
+Release 1.1 of ``stawell`` is the layout of run 20, built by ``make
+signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit
+``dd55fd6``. The RTL, constraints and layout stages are those of release
+1.0, and the layout is the same as run 17's. Both levels were signed off
+by ``signoff run --release`` on that layout in run 21 at commit
+``1bbcf8c``: both ended SIGNOFF PASS (lane 31 passed, top 32 passed with
+the record and all eleven faults). ``make handoff`` builds the hand-off set from
+run 20's layout, with a manifest that names run 21.
+
+2. Changes since release 1.0
+----------------------------
+
+The testbench counts every lane memory's reads and writes in each batch
+against the stage rule, plants a late-element fault in a lane work buffer
+in its memory BIST run, and preloads the templates in nine of its ten
+runs, which brought the set from 35.7 s to 22.1 s of simulation. Two
+surviving mutants are now caught, and the other five that had no proof are
+proved equivalent at groups of modules or under the lane's held reset, so
+every survivor is either caught or shown equivalent. A strict antenna check
+of both GDS files joined the own checks, with a fault entry, and the model
+check now compares the reset ports' arcs. The power figures moved with
+the bench's windows (top 103.90 mW at the heavy window, against 103.97).
+
+3. Known limits
+---------------
+
+Those of release 1.0 stand, except the reset arcs, which are now compared,
+and the surviving mutants, which are all shown equivalent. A chip that
+bounds its reset distribution with a maximum delay that ignores clock
+latency credits the block's clock insertion through the models' reset
+arcs (integration notes, section 1).
 
 Stawell-PTE release 1.0
 =======================

@@ -71,6 +71,13 @@ planted defect was too small for the new layout (a hundredfold resistance
 on a short net), and run 19 is the top's release run again at commit
 ``fdcad37`` with that entry mended. ``runs/signoff_run19.txt`` is an
 excerpt of the logs of the lane's run 18 and the top's run 19.
+Run 20 is ``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout of
+commit ``dd55fd6`` with an empty build folder, after the testbench changes
+of "Testbench time and memory access counts" (``runs/bench_time.rst``)
+and the new antenna check; its layout equals run 17's, and it took 77
+minutes. Run 21 is ``signoff run --release`` of both levels on run 20's
+layout at commit ``1bbcf8c``, and ``runs/signoff_run21.txt`` is an excerpt
+of its logs.
 Runs 2 to 4 used a design description written for the run outside the
 project, with the workload alone as bench run; run 5 used the project's
 own, with nine bench runs.
@@ -114,4 +121,8 @@ own, with nine bench runs.
    18    top    all, release     +0.424    +0.032    0     0.49   FAIL (faults: the flat-timing
                                                                   fault's damaged copy passed)
    19    top    all, release     +0.424    +0.032    0     0.49   PASS
+   20    lane   all, recorded    +0.744    +0.027    0     0.041  PASS
+   20    top    all, recorded    +0.424    +0.032    0     0.49   PASS
+   21    lane   all, release     +0.744    +0.027    0     0.041  PASS
+   21    top    all, release     +0.424    +0.032    0     0.49   PASS
    ===== ====== ================ ========= ========= ===== ====== ==================================

@@ -19,59 +19,59 @@ switched supply VDD_SW.
 
 ## Status
 
-Release 1.0. Both levels are signed off on the layout of run 17, a clean
-`make signoff SIGNOFF_FLAGS=--record` of commit `01bac2d` with an empty
+Release 1.1. Both levels are signed off on the layout of run 20, a clean
+`make signoff SIGNOFF_FLAGS=--record` of commit `dd55fd6` with an empty
 build folder (both levels from the RTL to GDS, sign-off of both levels and
-the own checks). The lane ended **SIGNOFF PASS** in run 17. The top passed
-every check in run 17 but its faults check, which failed on one fault
-entry's own command (it named a file that only the fault's build step
-wrote); that entry was mended at commit `a700abc`. Run 18 is `signoff run
---release` of both levels on the same layout at commit `3933f53`, which
-compares every figure with the record of run 17. The lane ended
-**SIGNOFF PASS** (31 passed). The top failed its faults check once more,
-because the flat-timing fault's planted defect was too small for the new
-layout; with that entry mended at commit `fdcad37`, run 19, the top's
-release run again, ended **SIGNOFF PASS** (32 passed, record and all ten
-faults included). The project's own checks all pass on the final netlists
-of run 17, and `signoff/pending` is empty. `make handoff` built the
-hand-off set from run 17's layout, and its manifest names runs 18 and 19.
-The runs are recorded in `runs/runs.rst`, the hold repair of this release
-in `runs/hold_repair.rst`, and an excerpt of the release runs' logs in
-`runs/signoff_run19.txt`.
+the own checks), which ended **SIGNOFF PASS** at both levels with every own
+check passing. Its layout equals that of run 17, which release 1.0 signed
+off; the testbench changed since (memory access counts, templates
+preloaded, one more planted BIST fault), and with it the power windows, so
+the record was renewed. Run 21 is `signoff run --release` of both levels
+on run 20's layout at commit `1bbcf8c`, which compares every figure with
+the record of run 20: both levels ended **SIGNOFF PASS** (lane 31 passed,
+top 32 passed, with the record and all eleven faults). `signoff/pending`
+is empty. `make handoff` built the hand-off set from run 20's layout, and its
+manifest names run 21. The runs are recorded in `runs/runs.rst`, the hold
+repair in `runs/hold_repair.rst`, the bench time and access counts in
+`runs/bench_time.rst`, and an excerpt of the release runs' logs in
+`runs/signoff_run21.txt`.
 
 The RTL is frozen at commit `fa54ded`, its last change (specification,
-section 11.1). Figures below come from run 17 unless the row names another
+section 11.1). Figures below come from run 20 unless the row names another
 run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| dsp_clk setup, slow corner, 5% OCV | 8.695 ns | lane +0.744 ns; top +0.424 ns | sign-off, run 17 |
-| hold, fast corner | 50 ps uncertainty | lane +0.027 ns; top +0.032 ns | sign-off, run 17 |
-| hclk | 20 ns | met | sign-off, run 17 |
-| flat timing across the hierarchy | every mode and corner | met; hold at the fast corner +0.021 ns (scan shift) | `make check-flat`, run 17 |
-| burst interval, sustained load | at most 9,000 cycles | 8,350 | bench `workload` |
-| lane cycles per batch | at most 36,000 | 33,234 | bench `workload` |
-| template word to every lane's operand register | 4 cycles, same cycle in all lanes | 4 in all four lanes on the final netlist | `make check-template`, run 17 |
+| dsp_clk setup, slow corner, 5% OCV | 8.695 ns | lane +0.744 ns; top +0.424 ns | sign-off, run 20 |
+| hold, fast corner | 50 ps uncertainty | lane +0.027 ns; top +0.032 ns | sign-off, run 20 |
+| hclk | 20 ns | met | sign-off, run 20 |
+| flat timing across the hierarchy | every mode and corner | met; hold at the fast corner +0.020 ns (lanes off) | `make check-flat`, run 20 |
+| burst interval, sustained load | at most 9,000 cycles | 8,350 | bench `workload`, run 20 |
+| lane cycles per batch | at most 36,000 | 33,234 | bench `workload`, run 20 |
+| template word to every lane's operand register | 4 cycles, same cycle in all lanes | 4 in all four lanes on the final netlist | `make check-template`, run 20 |
 | lane utilization at the floorplan | 52% | 51.9% | `make floorplan-check` |
-| outline | top 5,470,000 um2, lane 624,300 um2 | 5,469,650 um2; 624,270 um2 | sign-off, run 17 |
+| outline | top 5,470,000 um2, lane 624,300 um2 | 5,469,650 um2; 624,270 um2 | sign-off, run 20 |
 | channels between lanes | at most 30 um | 29.76 um | `make floorplan-check` |
 | taps per rail | 6 on TopMetal2 | 6 | `make floorplan-check` |
-| static IR drop, 1.25 times the load, both levels | 2% per rail | 0.631% worst (VSS, heavy window) | `make check-ir`, run 17 |
-| IR drop by level at the heavy window | top 1.0%, lane 0.6% | top 0.49%; lane 0.041% | sign-off, run 17 |
-| every lane output clamped first | 172 clamps | 172 of 172 | `make check-isolation`, run 17 |
-| power intent read by a tool | every domain, supply and clamp | 2 domains, 3 supplies, 172 of 172 clamps, sense high | `make check-upf`, run 17 |
-| scan chains | balanced, all 20 shift | lane 240 to 241, top 1,263 to 1,264 flops; all 20 chains shift | `make check-scan`, run 17 |
-| memory BIST on the final netlist | every macro passes | all 19 pass | `make check-mbist`, run 17 |
-| lane power cycle on the final netlist | no unknown at a top flop or port | none at any top flop, clamp or port | `make check-power-cycle`, run 17 |
-| cells, synthesis | ceilings 36,000 lane / 30,000 top | 14,067 / 17,024 | synthesis |
-| placed standard cells, block | plan 87,000 | 90,935: 87,317 logic, 3,294 clock tree, 324 hold | `scripts/cell_count.py`, run 17 |
-| SRAMs | 19 | 19 (7 top, 3 in each lane) | run 17 |
-| hold buffers | -- | top 308, lane 4 (run 12: 2,483 and 342) | `scripts/hold_buffers.py`, run 17 |
-| RTL coverage | 90% lines and branches | lane 100% / 99.2%; top 99.4% / 98.7% | sign-off, run 17, CI |
-| mutants caught | 85% of 30, 70% of 20 in control | lane 26 of 30, 18 of 20; top 27 of 30, 18 of 20 | sign-off, run 17, CI |
-| timing models against the block | not kinder by over 15 ps | 7 models within 15 ps | `make check-views`, run 17 |
-| power at the heavy window | -- | lane 19.19 mW; top with its lanes 103.97 mW | sign-off, run 17 |
-| sign-off, every level and mode | SIGNOFF PASS | SIGNOFF PASS at both levels, at release | `signoff run --release`, lane run 18, top run 19 |
+| static IR drop, 1.25 times the load, both levels | 2% per rail | 0.631% worst (VSS, heavy window) | `make check-ir`, run 20 |
+| IR drop by level at the heavy window | top 1.0%, lane 0.6% | top 0.49%; lane 0.041% | sign-off, run 20 |
+| every lane output clamped first | 172 clamps | 172 of 172 | `make check-isolation`, run 20 |
+| power intent read by a tool | every domain, supply and clamp | 2 domains, 3 supplies, 172 of 172 clamps, sense high | `make check-upf`, run 20 |
+| scan chains | balanced, all 20 shift | lane 240 to 241, top 1,263 to 1,264 flops; all 20 chains shift | `make check-scan`, run 20 |
+| memory BIST on the final netlist | every macro passes | all 19 pass | `make check-mbist`, run 20 |
+| lane power cycle on the final netlist | no unknown at a top flop or port | none at any top flop, clamp or port | `make check-power-cycle`, run 20 |
+| antenna ratios in the GDS, strict deck | no gate over its ratio | none at either level (82 shapes with the top's 496 diodes taken out) | `make check-antenna`, run 20 |
+| cells, synthesis | ceilings 36,000 lane / 30,000 top | 14,067 / 17,024 | synthesis, run 20 |
+| placed standard cells, block | plan 87,000 | 90,935: 87,317 logic, 3,294 clock tree, 324 hold | `scripts/cell_count.py`, runs 17 and 20 (same layout) |
+| SRAMs | 19 | 19 (7 top, 3 in each lane) | run 20 |
+| hold buffers | -- | top 308, lane 4 (run 12: 2,483 and 342) | `scripts/hold_buffers.py`, runs 17 and 20 (same layout) |
+| RTL coverage | 90% lines and branches | lane 100% / 99.2%; top 99.4% / 98.7% | sign-off, run 20, CI |
+| mutants caught | 85% of 30, 70% of 20 in control | lane 28 of 30, 18 of 20; top 27 of 30, 18 of 20 | sign-off, run 20, CI |
+| surviving mutants shown unobservable | every survivor | 9 of 9 proved equivalent at their level (specification, section 11.3) | `make mutant-proofs`, CI |
+| bench time, all ten runs | 40 s guideline | 22.1 s (35.7 s before, same four cores); 24.1 s top, 25.4 s lane under run 20's load | sign-off `rtl_simulation_s`, `runs/bench_time.rst` |
+| timing models against the block | not kinder by over 15 ps | 7 models within 15 ps, reset arcs included | `make check-views`, run 21's parasitics |
+| power at the heavy window | -- | lane 19.19 mW; top with its lanes 103.90 mW | sign-off, run 20 |
+| sign-off, every level and mode | SIGNOFF PASS | SIGNOFF PASS at both levels, at release | `signoff run --release`, run 21 |
 
 The placed cells are counted from the routed DEF files without fill cells,
 decoupling cells and antenna diodes, and the four lanes count four times.
@@ -81,44 +81,39 @@ setup.
 ## What is closed and what is open
 
 Closed: the specification and interface (`doc/`), the RTL of both levels
-(frozen), the testbench with its bit-exact reference model, the
-constraints of every mode, the flow from synthesis to GDS at both levels,
-the hand-off set (`make handoff`, with timing models of the functional,
-scan-shift and memory BIST modes and their check against the block), the
-power intent read by the layout tool's UPF reader and held to the netlist,
-the sign-off runs of both levels, and the project's own checks of flat
-timing, scan, template latency, clamps, UPF, IR, memory BIST and the lane
-power cycle on the final netlists. Each own check is repeated on a planted
-defect as a fault entry of the sign-off configurations (ten at the top,
-two in the lane). The hold repair was reduced at its causes
-(`runs/hold_repair.rst`). Four surviving mutants are proved equivalent by
-the equivalence checker (`make mutant-proofs`, in CI). CI runs both benches
-with coverage and mutants, the lane through global placement, the
-equivalence of the lane's placed netlist and of the top's synthesized
-netlist to the RTL, the mutant proofs, the early checks, the floorplan
-check and the own simulations.
+(frozen), the testbench with its bit-exact reference model and the count
+of every lane memory's accesses in each batch, the constraints of every
+mode, the flow from synthesis to GDS at both levels, the hand-off set
+(`make handoff`, with timing models of the functional, scan-shift and
+memory BIST modes and their check against the block, reset arcs included),
+the power intent read by the layout tool's UPF reader and held to the
+netlist, the sign-off runs of both levels, and the project's own checks of
+flat timing, scan, template latency, clamps, UPF, IR, memory BIST, the lane
+power cycle and antenna ratios on the final netlists and GDS. Each own
+check is repeated on a planted defect as a fault entry of the sign-off
+configurations (eleven at the top, two in the lane). The hold repair was
+reduced at its causes (`runs/hold_repair.rst`), and the bench's ten runs
+take 22 to 25 s (`runs/bench_time.rst`). The nine mutants that survive
+the bench are all proved equivalent at the smallest level that hides them
+(`make mutant-proofs`, in CI: five by the equivalence checker, four by
+SymbiYosys where the checker stayed undecided, two of those by induction
+with invariants). CI runs both benches with
+coverage and mutants, the lane through global placement, the equivalence
+of the lane's placed netlist and of the top's synthesized netlist to the
+RTL, the mutant proofs, the early checks, the floorplan check and the own
+simulations.
 
 Open, none of them a sign-off item:
 
-- seven surviving mutants are neither killed by the bench nor proved
-  equivalent: four were shown not equivalent at their module's or the
-  lane's ports (`tpl_bcast.sv:69`, `dispatcher.sv:123`,
-  `sram_512x32.sv:25`, `lane_control.sv:97`), and three lane mutants without
-  reset ended undecided (`march_engine.sv:108`, `lane_control.sv:101`,
-  `peak_tracker.sv:41`); the specification, section 11.3, gives each one's
-  counterexample or argument, and no bench check was added for them;
-- the bench's runs take 29 to 45 s together depending on load, against
-  the sign-off command's 40 s guideline; this was not reduced in this
-  release;
 - the SDC sets no clock-path slew limit, so no clock-pin slew is measured
   beyond the sign-off command's own check (80 ps worst at the top);
 - the top keeps 160 hold buffers on the AHB slave's capture registers,
   because the locked port limits hold the AHB inputs' minimum delay at 0 ns;
 - the kit's Liberty marks no cell as an isolation cell, so a tool that finds
   isolation by library attribute reports the 172 clamped crossings as bare;
-- the reset ports' arcs in the timing models were not compared with the
-  block's timing, and the model check (`make check-views`) has no fault
-  entry; it was seen to fail once on a model with edited tables.
+- the model check (`make check-views`) has no fault entry, because the
+  models are written after sign-off; it was seen to fail on a model with
+  edited tables and on one with a kinder reset arc.
 
 ## Building and testing
 
@@ -130,7 +125,7 @@ their versions and the step each one runs are in `tools/README.rst`.
     make place-lane place-top
     make signoff        # every level from a clean build to GDS, the top's views, sign-off of both levels, then the own checks
     make handoff        # the hand-off set in build/handoff with its manifest and the model check
-    make mutant-proofs  # equivalence proofs of the surviving mutants
+    make mutant-proofs  # proofs of the surviving mutants
     make test-long      # the 2^26-cycle time-base wrap (about 13 minutes)
 
 `build/` holds every result and is not committed. The specification is in
