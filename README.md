@@ -111,6 +111,11 @@ Open, none of them a sign-off item:
   because the locked port limits hold the AHB inputs' minimum delay at 0 ns;
 - the kit's Liberty marks no cell as an isolation cell, so a tool that finds
   isolation by library attribute reports the 172 clamped crossings as bare;
+- the sign-off command's equivalence check of the top's final netlist
+  rests one of its 17,576 compare points (`u_regs.rsp_rdata[11]`) on
+  20,000 random cycles instead of a proof (a note in runs 17 to 21; the
+  check passes); the project's own equivalence run proves the top's
+  synthesized netlist equal to the RTL, but not the final netlist;
 - the model check (`make check-views`) has no fault entry, because the
   models are written after sign-off; it was seen to fail on a model with
   edited tables and on one with a kinder reset arc.
