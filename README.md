@@ -113,7 +113,7 @@ Open, none of them a sign-off item:
   isolation by library attribute reports the 172 clamped crossings as bare;
 - the sign-off command's equivalence check of the top's final netlist
   rests one of its 17,576 compare points (`u_regs.rsp_rdata[11]`) on
-  20,000 random cycles instead of a proof (a note in runs 17 to 21; the
+  20,000 random cycles instead of a proof (a note in runs 19, 20 and 21; the
   check passes); the project's own equivalence run proves the top's
   synthesized netlist equal to the RTL, but not the final netlist;
 - the model check (`make check-views`) has no fault entry, because the
