@@ -293,10 +293,10 @@ UPF_SIGNAL := iso_en=u_regs.lane_iso&!test_mode
 include tools/upf.mk
 
 .PHONY: checks check-scan check-template check-isolation check-upf check-ir check-flat check-power-cycle check-mbist \
-        check-antenna
+        check-antenna check-equivalence
 
 checks: check-scan check-template check-isolation check-upf check-ir check-flat check-power-cycle check-mbist \
-        check-antenna
+        check-antenna check-equivalence
 
 # Scan shift through every chain
 check-scan: sim-scan-lane sim-scan-top
@@ -392,6 +392,13 @@ $(CHECK_DIR)/antenna/$(1).txt: $(CHECK_DIR)/antenna/strict.drc FORCE
 	  status=$$$$?; cat $$@.new; test $$$$status -eq 0 && mv $$@.new $$@
 endef
 $(foreach level,stawell stawell_lane,$(eval $(call antenna_rule,$(level))))
+
+# Both final netlists against the RTL, the lanes as black boxes at the top.
+# Sign-off's own comparison rests some points on random cycles (one at the
+# top, 278 in the lane's multipliers), which this proof covers.
+check-equivalence: $(LANE_FINAL) $(TOP_FINAL)
+	$(call equivalence,stawell_lane,$(CHECK_DIR)/equivalence/stawell_lane,$(LANE_FINAL),$(LANE_RTL),,$(LANE)/stages)
+	$(call equivalence,stawell,$(CHECK_DIR)/equivalence/stawell,$(TOP_FINAL),$(TOP_RTL),stawell_lane,$(TOP)/stages)
 
 # Lane power cycle on the final netlists
 check-power-cycle: sim-power-cycle-netlist
