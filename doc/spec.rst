@@ -667,7 +667,8 @@ that reason.
 The project's own scripts measure what the sign-off command does not. They
 cover utilization, channel widths, the tap count, the combined IR drop of
 both levels times 1.25, flat timing across the hierarchy, chain balance,
-the template broadcast latency and the antenna ratios of both GDS files.
+the template broadcast latency, the antenna ratios of both GDS files and
+the equivalence of both final netlists to the RTL.
 The antenna check runs the kit's deck with only diodes of over 0.16 um2
 relaxing a net's ratio, because the kit's deck also counts a driver that
 only a higher metal joins, which leaves a missing diode at a lane's edge
@@ -677,10 +678,12 @@ unknown after reset, a lane power cycle on the final netlist and memory
 BIST on the final netlist. The power intent is read by the layout tool's
 UPF reader and held to the final netlists, and the hand-off timing models
 are held to the block's own port timing. Each of these checks but the
-model check is also run on a copy with a planted defect, as a fault entry
-of the sign-off configurations, so that every sign-off run shows it
-failing. The model check was seen to fail once on a timing model with
-edited tables, and has no fault entry.
+model check and the equivalence check is also run on a copy with a planted
+defect, as a fault entry of the sign-off configurations, so that every
+sign-off run shows it failing. The model check was seen to fail on a
+timing model with edited tables and on one with a kinder reset arc. The
+equivalence check failed on two damaged copies of the top's netlist only
+as undecided, after 6.5 minutes each, so neither has a fault entry.
 
 11.3 Surviving mutants
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -60,6 +60,7 @@ run.
 | scan chains | balanced, all 20 shift | lane 240 to 241, top 1,263 to 1,264 flops; all 20 chains shift | `make check-scan`, run 20 |
 | memory BIST on the final netlist | every macro passes | all 19 pass | `make check-mbist`, run 20 |
 | lane power cycle on the final netlist | no unknown at a top flop or port | none at any top flop, clamp or port | `make check-power-cycle`, run 20 |
+| final netlists against the RTL | equivalent | both levels proved equivalent, lanes as black boxes at the top | `make check-equivalence`, run 20's netlists |
 | antenna ratios in the GDS, strict deck | no gate over its ratio | none at either level (82 shapes with the top's 496 diodes taken out) | `make check-antenna`, run 20 |
 | cells, synthesis | ceilings 36,000 lane / 30,000 top | 14,067 / 17,024 | synthesis, run 20 |
 | placed standard cells, block | plan 87,000 | 90,935: 87,317 logic, 3,294 clock tree, 324 hold | `scripts/cell_count.py`, runs 17 and 20 (same layout) |
@@ -89,7 +90,8 @@ memory BIST modes and their check against the block, reset arcs included),
 the power intent read by the layout tool's UPF reader and held to the
 netlist, the sign-off runs of both levels, and the project's own checks of
 flat timing, scan, template latency, clamps, UPF, IR, memory BIST, the lane
-power cycle and antenna ratios on the final netlists and GDS. Each own
+power cycle, antenna ratios and equivalence to the RTL on the final
+netlists and GDS. Each own
 check is repeated on a planted defect as a fault entry of the sign-off
 configurations (eleven at the top, two in the lane). The hold repair was
 reduced at its causes (`runs/hold_repair.rst`), and the bench's ten runs
@@ -111,11 +113,14 @@ Open, none of them a sign-off item:
   because the locked port limits hold the AHB inputs' minimum delay at 0 ns;
 - the kit's Liberty marks no cell as an isolation cell, so a tool that finds
   isolation by library attribute reports the 172 clamped crossings as bare;
-- the sign-off command's equivalence check of the top's final netlist
-  rests one of its 17,576 compare points (`u_regs.rsp_rdata[11]`) on
-  20,000 random cycles instead of a proof (a note in runs 19, 20 and 21; the
-  check passes); the project's own equivalence run proves the top's
-  synthesized netlist equal to the RTL, but not the final netlist;
+- the sign-off command's equivalence check rests some compare points on
+  20,000 random cycles instead of a proof (one of 17,576 at the top,
+  `u_regs.rsp_rdata[11]`, and 278 of 3,396 in the lane's multipliers;
+  notes in runs 19 to 21, the check passes); `make check-equivalence`
+  proves both final netlists of run 20 equal to the RTL in 18 s, but it
+  has no fault entry: on two damaged copies of the top's netlist (a flop's
+  D tied to 0, a clamp removed) it failed only as undecided (exit 2) after
+  6.5 minutes each, not with a counterexample;
 - the model check (`make check-views`) has no fault entry, because the
   models are written after sign-off; it was seen to fail on a model with
   edited tables and on one with a kinder reset arc.
