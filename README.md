@@ -116,7 +116,8 @@ Open, none of them a sign-off item:
 - the sign-off command's equivalence check rests some compare points on
   20,000 random cycles instead of a proof (one of 17,576 at the top,
   `u_regs.rsp_rdata[11]`, and 278 of 3,396 in the lane's multipliers;
-  notes in runs 19 to 21, the check passes); `make check-equivalence`
+  notes in runs 20 and 21, at the top in 19 too; the check passes);
+  `make check-equivalence`
   proves both final netlists of run 20 equal to the RTL in 18 s, but it
   has no fault entry: on two damaged copies of the top's netlist (a flop's
   D tied to 0, a clamp removed) it failed only as undecided (exit 2) after
