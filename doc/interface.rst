@@ -301,7 +301,8 @@ use are 0.
    40:22     timing       peak lag in 1/1024 sample, modulo 512 samples
    21:6      phase        phase step from half A to half B, signed, in
                           units of pi/32768 rad
-   5:0       zero         0
+   5:0       level        peak level of ``c*`` (section 7.8), 0 before
+                          release 1.3
    ========= ============ ===================================================
 
 7. Estimate computation
@@ -400,6 +401,19 @@ which lies between -512 and 512.
        if y < 0:  x, y, t = x - (y >>> i), y + (x >>> i), t - A[i]
        else:      x, y, t = x + (y >>> i), y - (x >>> i), t + A[i]
    phase = t mod 2^16, as a signed 16-bit value
+
+7.8 Peak level
+~~~~~~~~~~~~~~
+
+With ``Q = Q[c*]``, ``p`` the position of the leading one of ``Q`` and
+``b`` the bit of ``Q`` just below it::
+
+   level = 0                  if Q < 2
+         = min(2 p + b, 63)   otherwise
+
+The level rises by two steps for each doubling of ``Q`` and saturates from
+``Q = 2^32`` on. It is formed from registers that hold still while the
+word is presented, so the estimate takes no extra cycle.
 
 8. Registers
 ------------

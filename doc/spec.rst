@@ -908,3 +908,115 @@ the reset pins last at least 160 ns (interface specification, section 3),
 which is 18 edges, and a ``LANE_RESET`` pulse needs two ``POWER`` writes,
 whose requests reach ``dsp_clk`` one request and acknowledge handshake
 apart (135 ns).
+
+12. Peak level ECO
+------------------
+
+Release 1.3 adds the peak level to the result word (interface
+specification, sections 6 and 7.8). The burst demodulator compares it with
+a threshold of its own to drop weak detections. The change is made as a
+functional ECO on the routed top of release 1.2. The lanes are not
+changed, and their GDS and views are reused as they are.
+
+12.1 Logic
+~~~~~~~~~~
+
+The level is formed by the new module ``peak_level`` in the interpolator,
+from the metric of the best candidate. The metrics of candidates 0 and 1
+stay in the lane's metric registers, and that of candidate 2 in
+``metric_current``, which the estimate job loads in its ``S_LANE`` state.
+All three, the lane counter and ``best_cand`` hold still while the word is
+presented, so the level needs no register of its own and the estimate
+takes no extra cycle. The burst interval and the lane cycles are
+unchanged.
+
+The FIFO writes ``est_data`` into one of its four word registers as
+before, with the level in bits 5:0. Synthesis of release 1.2 kept the 24
+flops of those bits (``u_fifo.g_word[e].word_reg[5:0]``), scan-stitched on
+their entry's gated clock, with their D pins tied low, and the read
+multiplexer to ``m_est_data[5:0]``. The ECO therefore adds no flop, no
+port and no clock gate. It drives the 24 D pins from new logic and
+changes no other register's next state.
+
+The paths of the new logic run from the metric registers, which span the
+strip's height (0.02 to 0.92 mm) at 3.7 to 4.1 mm from the west edge,
+through the lane and candidate multiplexers and the leading-one encoder to
+the FIFO at about 2.3 mm. They take up to 1.8 mm of wire, which the
+repeater rule of section 8.4 breaks up. At the slow corner the logic takes
+about 2.5 ns and the wires about 1.5 ns of the 8.695 ns period. No timing
+exception is added: the metric registers are loaded many cycles before
+the word is presented, but the paths are timed in one cycle.
+
+12.2 ECO flow
+~~~~~~~~~~~~~
+
+The RTL and testbench changes are the patch ``eco/peak_level.patch``,
+which make applies to a copy of ``rtl/`` and ``tb/`` in
+``build/eco/src``. The frozen RTL, testbench and scripts are not edited,
+and a clean ``make`` still builds release 1.2's database. The ECO then
+runs these steps on the base top's routed database.
+
+1. The patched RTL is synthesized with the base's synthesis script and
+   constraints. Registers keep their names.
+2. ``scripts/eco_cone.py`` compares the D-pin cone of every register and
+   the cone of every output port between the base and the patched
+   netlist. Cones are compared by their cells and their boundary register
+   and port names, since the names of gates and nets differ between runs.
+   The registers whose cones differ, and only those, are changed. Their
+   cones in the patched netlist, back to register outputs, ports and
+   macro pins, are written as a script of database edits.
+3. In the base database the script creates the cone's cells under new
+   names, joins their inputs to the nets of the named registers' outputs,
+   and moves the changed D pins from the tie net to the cone's outputs.
+4. Fill cells are removed. Each new cell is placed at the mean of the pins
+   it connects to, and every other cell is locked while the detailed
+   placer legalizes the new ones.
+5. Every cell of the base and every net that the ECO does not touch is
+   set dont_touch. Design repair with the base's margins and the 800 um
+   repeater rule, then setup and hold repair, act on the new and touched
+   nets only.
+6. Incremental global routing, with the wires of every new and touched
+   net destroyed, detailed routing, antenna repair, fill cells and the
+   supply connections follow, as in the base's repair stage.
+7. The database, DEF, GDS, views and netlist are written to
+   ``build/stawell_eco``.
+
+12.3 Frozen layout
+~~~~~~~~~~~~~~~~~~
+
+The ECO's sign-off configuration ``stawell_eco`` includes the top's locked
+limits unchanged. Its ``[frozen]`` table starts from release 1.2's routed
+top and holds the pins, pin order, outline, placement and clock tree. The
+new cells and the fill cells, which are removed and placed again, are
+listed as exceptions with their reasons. ``equiv`` compares the final
+netlist with the patched RTL's synthesis, and ``rtl`` with the patched
+RTL.
+
+The ECO's own targets, held as goals, bound the cells added by the cone's
+size in the patched netlist plus the repair that its wires need, and the
+nets rerouted by the nets that the new cells touch.
+
+.. table:: ECO targets
+
+   =============== ========= ===========================================================
+   figure          bound     reason
+   =============== ========= ===========================================================
+   cells_added     600       cone of the 24 D pins (about 200 cells) and buffers on
+                             up to 1.8 mm of wire for 39 metric and control bits
+   cells_moved     0         unchanged cells are locked during legalization
+   cells_removed   0         no base cell is removed (fill cells excepted)
+   nets_rerouted   1,200     new nets, the metric and control nets that gain a load,
+                             the tie net, and the router's detours around new wires
+   =============== ========= ===========================================================
+
+12.4 Checks
+~~~~~~~~~~~
+
+``make signoff`` builds and signs off the lane, the base top and the ECO
+top, and runs every own check on the ECO's final netlist and GDS as well.
+The scan check shifts through every chain of the ECO netlist, which keeps
+the base's chains, since no flop is added. The testbench compares the
+level in every estimate of every run, and a unit testbench drives the
+level logic at ``Q`` of 0, 1, 2 and 3, at every power of two and one below
+it, and at the saturating values. CI runs the ECO configuration's lock,
+design and testbench checks on the patched copy and the unit testbench.
