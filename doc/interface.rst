@@ -411,9 +411,10 @@ With ``Q = Q[c*]``, ``p`` the position of the leading one of ``Q`` and
    level = 0                  if Q < 2
          = min(2 p + b, 63)   otherwise
 
-The level rises by two steps for each doubling of ``Q`` and saturates from
-``Q = 2^32`` on. It is formed from registers that hold still while the
-word is presented, so the estimate takes no extra cycle.
+The level rises by two steps for each doubling of ``Q``. It reaches 63 at
+``Q = 3 x 2^30`` and is held there from ``Q = 2^32`` on, where ``2 p + b``
+would give 64 or 65. The level is formed while the estimate is written into
+the result FIFO, so the estimate takes no extra cycle.
 
 8. Registers
 ------------

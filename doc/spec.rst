@@ -925,60 +925,72 @@ The level is formed by the new module ``peak_level`` in the interpolator,
 from the metric of the best candidate. The metrics of candidates 0 and 1
 stay in the lane's metric registers, and that of candidate 2 in
 ``metric_current``, which the estimate job loads in its ``S_LANE`` state.
-All three, the lane counter and ``best_cand`` hold still while the word is
-presented, so the level needs no register of its own and the estimate
-takes no extra cycle. The burst interval and the lane cycles are
-unchanged.
+The interpolator holds the lane counter, ``best_cand`` and these registers
+from ``S_LANE`` until it leaves ``S_PRESENT``, and the FIFO writes the word
+in ``S_PRESENT``, since an estimate always has a reserved place. The level
+therefore needs no register of its own and the estimate takes no extra
+cycle. Once written, the level stays in the FIFO's word register however
+long ``m_est_ready`` is low. The burst interval and the lane cycles are
+unchanged. The FIFO's source multiplexer writes 0 into bits 5:0 of missed
+and rejected reports, as before.
 
-The FIFO writes ``est_data`` into one of its four word registers as
-before, with the level in bits 5:0. Synthesis of release 1.2 kept the 24
-flops of those bits (``u_fifo.g_word[e].word_reg[5:0]``), scan-stitched on
-their entry's gated clock, with their D pins tied low, and the read
+Synthesis of release 1.2 kept the 24 flops of bits 5:0 of the FIFO's
+words (``u_fifo.g_word[e].word_reg[5:0]``), scan-stitched on their entry's
+gated clock, with their D pins tied low by three tie cells, and the read
 multiplexer to ``m_est_data[5:0]``. The ECO therefore adds no flop, no
 port and no clock gate. It drives the 24 D pins from new logic and
-changes no other register's next state.
+changes no other register's next state. The three tie cells are left
+without a load and are removed.
 
-The paths of the new logic run from the metric registers, which span the
-strip's height (0.02 to 0.92 mm) at 3.7 to 4.1 mm from the west edge,
+The new paths run from the lane counter and the metric registers, which
+lie 3.7 to 4.1 mm from the west edge at heights of 0.02 to 0.92 mm,
 through the lane and candidate multiplexers and the leading-one encoder to
-the FIFO at about 2.3 mm. They take up to 1.8 mm of wire, which the
-repeater rule of section 8.4 breaks up. At the slow corner the logic takes
-about 2.5 ns and the wires about 1.5 ns of the 8.695 ns period. No timing
-exception is added: the metric registers are loaded many cycles before
-the word is presented, but the paths are timed in one cycle.
+the FIFO, 2.31 to 2.37 mm from the west edge near the south edge. The
+farthest register is about 2.6 mm of Manhattan wire from the FIFO, so the
+repeater rule of section 8.4 gives up to three repeaters a path. No timing
+exception is added: the paths are timed in one cycle.
 
 12.2 ECO flow
 ~~~~~~~~~~~~~
 
-The RTL and testbench changes are the patch ``eco/peak_level.patch``,
-which make applies to a copy of ``rtl/`` and ``tb/`` in
-``build/eco/src``. The frozen RTL, testbench and scripts are not edited,
-and a clean ``make`` still builds release 1.2's database. The ECO then
-runs these steps on the base top's routed database.
+The RTL and testbench changes are the patches ``eco/peak_level_rtl.patch``
+and ``eco/peak_level_bench.patch``, which make applies to a copy of
+``rtl/`` and ``tb/`` in ``build/eco/src``. The frozen RTL, testbench and
+scripts are not edited, and a clean ``make`` still builds release 1.2's
+database byte for byte. ``make eco`` then runs these steps.
 
 1. The patched RTL is synthesized with the base's synthesis script and
    constraints. Registers keep their names.
-2. ``scripts/eco_cone.py`` compares the D-pin cone of every register and
-   the cone of every output port between the base and the patched
-   netlist. Cones are compared by their cells and their boundary register
-   and port names, since the names of gates and nets differ between runs.
-   The registers whose cones differ, and only those, are changed. Their
-   cones in the patched netlist, back to register outputs, ports and
-   macro pins, are written as a script of database edits.
-3. In the base database the script creates the cone's cells under new
-   names, joins their inputs to the nets of the named registers' outputs,
-   and moves the changed D pins from the tie net to the cone's outputs.
-4. Fill cells are removed. Each new cell is placed at the mean of the pins
-   it connects to, and every other cell is locked while the detailed
-   placer legalizes the new ones.
-5. Every cell of the base and every net that the ECO does not touch is
-   set dont_touch. Design repair with the base's margins and the 800 um
-   repeater rule, then setup and hold repair, act on the new and touched
-   nets only.
-6. Incremental global routing, with the wires of every new and touched
-   net destroyed, detailed routing, antenna repair, fill cells and the
-   supply connections follow, as in the base's repair stage.
-7. The database, DEF, GDS, views and netlist are written to
+2. ``scripts/eco_cone.py`` evaluates the D-pin cone of every register and
+   the cone of every output port in the base's and the patched synthesis
+   on 1,024 patterns of the registers' outputs, the ports and the macro
+   pins. The patterns are drawn by name, in groups with 3 to 97% ones, so
+   that both netlists see the same values. Endpoints whose patterns differ
+   are changed. The step fails unless they are exactly the 24 D pins
+   above.
+3. The changed cones are taken from the patched synthesis back to
+   register outputs, ports and macro pins. A cone net whose patterns equal
+   those of a gate output in the base's routed netlist is taken from that
+   gate instead of being copied, where that output's patterns have at
+   least 32 ones and 32 zeros. Equal patterns are not a proof: the
+   equivalence checks of sign-off and of the project prove the result.
+4. In the base's routed database the cone's cells are created under the
+   names ``eco_cone_N``, their inputs join the nets of the named register
+   outputs and reused gates, and the changed D pins move from the tie nets
+   to the cone's outputs. Tie cells left without a load are removed.
+5. Fill cells are removed. Each new cell starts at the mean of the pins of
+   its base neighbours, and one with only new neighbours at the mean of
+   theirs, over twelve passes. Every base cell is locked from here until
+   routing, while the detailed placer legalizes the new cells.
+6. Every base cell and every net that the ECO does not touch is set
+   dont_touch. Repeaters at the 800 um spacing, design repair with the
+   base's margins, and setup and hold repair then act on the new and
+   touched nets alone. Cells that repair adds are renamed ``eco_*``.
+7. The wires of every net on a new cell's pins and of every touched base
+   net are removed, and incremental global routing, detailed routing and
+   antenna repair rebuild them. Fill cells and the supply connections
+   follow, as in the base's repair stage.
+8. The database, DEF, GDS, views and netlist are written to
    ``build/stawell_eco``.
 
 12.3 Frozen layout
@@ -986,27 +998,28 @@ runs these steps on the base top's routed database.
 
 The ECO's sign-off configuration ``stawell_eco`` includes the top's locked
 limits unchanged. Its ``[frozen]`` table starts from release 1.2's routed
-top and holds the pins, pin order, outline, placement and clock tree. The
-new cells and the fill cells, which are removed and placed again, are
-listed as exceptions with their reasons. ``equiv`` compares the final
-netlist with the patched RTL's synthesis, and ``rtl`` with the patched
-RTL.
+top and holds the ports, pins, pin order, outline, placement and clock
+tree. The three removed tie cells are the only exceptions. ``equiv``
+compares the final netlist with the patched RTL's synthesis, and ``rtl``
+with the patched RTL.
 
-The ECO's own targets, held as goals, bound the cells added by the cone's
-size in the patched netlist plus the repair that its wires need, and the
-nets rerouted by the nets that the new cells touch.
+The ECO's own targets are held as goals. They are set from the patch's
+needs, as the table below shows.
 
 .. table:: ECO targets
 
    =============== ========= ===========================================================
    figure          bound     reason
    =============== ========= ===========================================================
-   cells_added     600       cone of the 24 D pins (about 200 cells) and buffers on
-                             up to 1.8 mm of wire for 39 metric and control bits
-   cells_moved     0         unchanged cells are locked during legalization
-   cells_removed   0         no base cell is removed (fill cells excepted)
-   nets_rerouted   1,200     new nets, the metric and control nets that gain a load,
-                             the tie net, and the router's detours around new wires
+   cells_added     600       the changed cones' gates in the patched synthesis (513 if
+                             none were reused) and the repeaters for up to 2.6 mm of
+                             wire on 72 touched nets
+   cells_moved     0         base cells are locked while the new ones are placed
+   cells_resized   0         base cells are dont_touch during repair
+   cells_removed   3         the tie cells of the 24 D pins, left without a load
+   nets_rerouted   1,500     about 420 nets on new pins and touched base nets, and
+                             their neighbours, which the detailed router moves as
+                             well (1,172 in run E3)
    =============== ========= ===========================================================
 
 12.4 Checks
@@ -1017,6 +1030,7 @@ top, and runs every own check on the ECO's final netlist and GDS as well.
 The scan check shifts through every chain of the ECO netlist, which keeps
 the base's chains, since no flop is added. The testbench compares the
 level in every estimate of every run, and a unit testbench drives the
-level logic at ``Q`` of 0, 1, 2 and 3, at every power of two and one below
-it, and at the saturating values. CI runs the ECO configuration's lock,
-design and testbench checks on the patched copy and the unit testbench.
+level logic at ``Q`` of 0 to 3, at every power of two, one below and one
+above it, at ``3 x 2^k`` and one below it, and at the saturating values.
+CI runs the ECO configuration's lock, design and testbench checks on the
+patched copy and the unit testbench.

@@ -43,9 +43,17 @@ ECO_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
             $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 ECO_ENDPOINTS := pin u_fifo\.g_word\[[0-3]\]\.word_reg\[[0-5]\]\$$_DFF_PP0_ D
 
-$(ECO)/eco_cone.tcl: $(ECO)/synth.v $(TOP)/synth.v $(TOP)/final.def scripts/eco_cone.py scripts/netlist.py
+# The base's routed netlist, whose gates the cone may reuse
+$(ECO)/base_final.v: $(TOP)/final.def tests/faults/final_netlist.tcl
+	@mkdir -p $(ECO)
+	LEVEL=stawell NETLIST_DEF=$(TOP)/final.def NETLIST_OUT=$@ \
+	  openroad -no_init -no_splash -threads 1 -exit tests/faults/final_netlist.tcl > $(ECO)/base_final.log 2>&1 \
+	  || { tail -5 $(ECO)/base_final.log; exit 1; }
+
+$(ECO)/eco_cone.tcl: $(ECO)/synth.v $(TOP)/synth.v $(ECO)/base_final.v $(TOP)/final.def scripts/eco_cone.py scripts/netlist.py
 	python3 scripts/eco_cone.py $(TOP)/synth.v $(ECO)/synth.v $@ $(foreach lib,$(ECO_LIBS),--lib $(lib)) \
-	  --def $(TOP)/final.def --report $(ECO)/eco_cone.txt --expect '$(ECO_ENDPOINTS)' --expect-count 24
+	  --def $(TOP)/final.def --base-final $(ECO)/base_final.v --report $(ECO)/eco_cone.txt \
+	  --expect '$(ECO_ENDPOINTS)' --expect-count 24
 
 # ============================================================================
 # ECO on the routed top

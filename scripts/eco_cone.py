@@ -21,8 +21,26 @@ RARE = 32
 
 EXPRESSIONS = {}
 
+# Patterns come in groups of different densities of ones, so that gates
+# which differ only when many inputs agree (wide ANDs, comparators, leading
+# ones) still differ somewhere.
+DENSITIES = (0.5, 0.5, 0.25, 0.75, 0.1, 0.9, 0.03, 0.97)
+
+
+def pattern(name):
+    generator = random.Random(name)
+    size = WIDTH // len(DENSITIES)
+    bits = 0
+    for group, density in enumerate(DENSITIES):
+        for k in range(size):
+            if generator.random() < density:
+                bits |= 1 << (group * size + k)
+    return bits
+
 
 def evaluate(function, inputs):
+    if function.strip() in ("0", "1"):
+        return MASK if function.strip() == "1" else 0
     code = EXPRESSIONS.get(function)
     if code is None:
         text = function.replace("!", " ~").replace("*", " & ").replace("+", " | ")
@@ -87,7 +105,7 @@ class Design:
                 elif bound == "const 1":
                     result = MASK
                 else:
-                    result = random.Random(bound).getrandbits(WIDTH)
+                    result = pattern(bound)
                 self.patterns[bound] = result
         else:
             _, name, pin = self.driver[net]
@@ -159,6 +177,7 @@ def main():
     parser.add_argument("--prefix", default="eco_")
     parser.add_argument("--report", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--base-final", required=True, help="routed netlist of the base")
     parser.add_argument("--expect", help="pattern that every changed endpoint matches")
     parser.add_argument("--expect-count", type=int, default=0)
     options = parser.parse_args()
@@ -190,7 +209,7 @@ def main():
 
     # Base gates that the cone can reuse
     # A cone net whose patterns equal those of a base gate's output is taken
-    # from that gate, where the gate is still in the routed database. Nets
+    # from that gate. Nets
     # that are nearly constant over the patterns are never matched, since
     # rare functions can agree by chance; equivalence checking proves the
     # result.
@@ -204,13 +223,16 @@ def main():
                 break
             elif inside and line.startswith("    - "):
                 placed.add(line.split()[1].replace("\\", ""))
+    # Gates are matched on the routed netlist, since layout repair may have
+    # restructured or swapped the synthesized gates.
+    final = Design(options.base_final, directions, functions, patterns)
     reusable = {}
-    for name, (master, pins) in base.top.instances.items():
-        if base.boundary(name) or name not in placed:
+    for name, (master, pins) in final.top.instances.items():
+        if final.boundary(name) or name not in placed:
             continue
         for pin, net in pins.items():
-            if base.direction(master, pin) == "output":
-                bits = base.value(net)
+            if final.direction(master, pin) == "output":
+                bits = final.value(net)
                 ones = bin(bits).count("1")
                 if RARE <= ones <= WIDTH - RARE:
                     reusable.setdefault(bits, f"pin {name} {pin}")
