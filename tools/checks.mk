@@ -4,15 +4,19 @@
 
 # The Makefile sets CHECK_DIR, CHECK_THREADS, CHECK_SEED, LANE_FINAL,
 # TOP_FINAL and WORKLOAD_LOG, and writes the files that these runs read.
+# CHECK_BENCH and CHECK_RTL name the testbench and RTL folders, which the
+# ECO's checks take from its patched copy.
 
+CHECK_BENCH   ?= tb
+CHECK_RTL     ?= rtl
 CHECK_CELLS   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 CHECK_SIM     := poppy sim --threads $(CHECK_THREADS) --cache $(CHECK_DIR)/cache \
                  --timescale 1ns/1ps -nospecify -v $(CHECK_CELLS)/sg13g2_udp.v \
                  -v $(CHECK_CELLS)/sg13g2_stdcell.v
-CHECK_SRAMS   := tb/stawell_bench_pkg.sv tb/sram_model.sv \
-                 tb/RM_IHPSG13_1P_512x32_c2_bm_bist.sv tb/RM_IHPSG13_1P_512x64_c2_bm_bist.sv
-NETLIST_BENCH := rtl/pkg/stawell_pkg.sv $(TOP_FINAL) $(LANE_FINAL) $(CHECK_SRAMS) \
-                 tb/stawell_model_pkg.sv tb/stawell_stimulus_pkg.sv tb/stawell_tb.sv
+CHECK_SRAMS   := $(CHECK_BENCH)/stawell_bench_pkg.sv $(CHECK_BENCH)/sram_model.sv \
+                 $(CHECK_BENCH)/RM_IHPSG13_1P_512x32_c2_bm_bist.sv $(CHECK_BENCH)/RM_IHPSG13_1P_512x64_c2_bm_bist.sv
+NETLIST_BENCH := $(CHECK_RTL)/pkg/stawell_pkg.sv $(TOP_FINAL) $(LANE_FINAL) $(CHECK_SRAMS) \
+                 $(CHECK_BENCH)/stawell_model_pkg.sv $(CHECK_BENCH)/stawell_stimulus_pkg.sv $(CHECK_BENCH)/stawell_tb.sv
 
 # A run passes when the simulator exits 0 and the log has the verdict.
 # $(call check_sim,LOG,VERDICT,ARGUMENTS)
@@ -49,7 +53,7 @@ $(CHECK_DIR)/power/%.vcd: $(TOP_FINAL) $(LANE_FINAL) tests/power/window_dump.sv
 	 to=$$(awk '$$1 == "FIGURE" && $$2 == "power_$*_end_ns" {print $$3}' "$(WORKLOAD_LOG)"); \
 	 test -n "$$from" -a -n "$$to" || { echo "no $* window in $(WORKLOAD_LOG)"; exit 1; }; \
 	 echo "window $*: $$from to $$to ns"; \
-	 $(CHECK_SIM) --top stawell_tb --top window_dump -Itb $(NETLIST_BENCH) tests/power/window_dump.sv \
+	 $(CHECK_SIM) --top stawell_tb --top window_dump -I$(CHECK_BENCH) $(NETLIST_BENCH) tests/power/window_dump.sv \
 	   +test=workload +period_ns=8.695 +window_from_ns=$$from +window_to_ns=$$to +window_vcd=$@.full \
 	   > $(CHECK_DIR)/power/$*.log 2>&1 || { tail -20 $(CHECK_DIR)/power/$*.log; exit 1; }
 	@grep -q "^BENCH PASS" $(CHECK_DIR)/power/$*.log || { tail -20 $(CHECK_DIR)/power/$*.log; exit 1; }
@@ -63,7 +67,7 @@ $(CHECK_DIR)/power/%.vcd: $(TOP_FINAL) $(LANE_FINAL) tests/power/window_dump.sv
 # status words are also read here, since an unknown fail bit compares as
 # neither equal nor unequal in the testbench.
 sim-mbist-netlist:
-	$(call check_sim,$(CHECK_DIR)/mbist/mbist.log,BENCH,--top stawell_tb -Itb $(NETLIST_BENCH) \
+	$(call check_sim,$(CHECK_DIR)/mbist/mbist.log,BENCH,--top stawell_tb -I$(CHECK_BENCH) $(NETLIST_BENCH) \
 	  +test=mbist +period_ns=8.695)
 	@grep -E "MBIST_STATUS" $(CHECK_DIR)/mbist/mbist.log
 	@grep -q "clean: MBIST_STATUS 00000001 " $(CHECK_DIR)/mbist/mbist.log \
@@ -74,7 +78,21 @@ sim-mbist-netlist:
 # Lane power cycle with the lanes' outputs and state unknown while off
 sim-power-cycle-netlist: $(CHECK_DIR)/power_cycle/lane_state.svh
 	$(call check_sim,$(CHECK_DIR)/power_cycle/bench.log,BENCH,--top stawell_tb --top lane_supply_gates \
-	  -Itb -I$(dir $<) $(NETLIST_BENCH) tests/power_netlist/lane_supply_gates.sv \
+	  -I$(CHECK_BENCH) -I$(dir $<) $(NETLIST_BENCH) tests/power_netlist/lane_supply_gates.sv \
 	  +test=power_cycle +period_ns=8.695)
 	@grep -E "^POWER|lane supply off|clamps watched" $(CHECK_DIR)/power_cycle/bench.log
 	@grep -q "^POWER PASS" $(CHECK_DIR)/power_cycle/bench.log
+
+# ============================================================================
+# Testbench runs on the ECO's patched copy
+# ============================================================================
+
+# Control outputs known from reset on, with the patched RTL and testbench
+.PHONY: sim-xcheck-eco
+
+sim-xcheck-eco: SIM_DIR     = $(ECO_SIM_DIR)
+sim-xcheck-eco: POPPY       = $(ECO_POPPY)
+sim-xcheck-eco: RTL_FILES   = $(ECO_RTL_FILES)
+sim-xcheck-eco: BENCH_FILES = $(addprefix $(ECO_SRC)/,$(BENCH_BASE))
+sim-xcheck-eco: eco-src
+	$(call bench_run,xcheck,tests/xcheck/control_ports.sv --top control_ports,+test=order_drop)

@@ -3,14 +3,17 @@
 # ============================================================================
 
 # The Makefile sets CHECK_DIR, CHECK_THREADS, TOP, LANE, TOP_FINAL and
-# LANE_FINAL and UPF_SIGNAL. UPF_FILE may name another power intent, such as a faulty copy.
+# LANE_FINAL and UPF_SIGNAL. UPF_FILE may name another power intent, such as a faulty copy,
+# and UPF_DB and UPF_REGISTERS another top's database, such as the ECO's.
 
-UPF_FILE ?= constraints/stawell.upf
-UPF_DIR  := $(CHECK_DIR)/upf
-UPF_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-            $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib \
-            $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib \
-            $(LANE)/stawell_lane_typ.lib
+UPF_FILE      ?= constraints/stawell.upf
+UPF_DB        ?= $(TOP)/9_eco.odb
+UPF_REGISTERS ?= $(TOP)/registers.tsv
+UPF_DIR       := $(CHECK_DIR)/upf
+UPF_LIBS      := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                 $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib \
+                 $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib \
+                 $(LANE)/stawell_lane_typ.lib
 
 .PHONY: check-upf
 
@@ -18,7 +21,7 @@ UPF_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.l
 # drop, and the log may hold no warning either.
 check-upf:
 	@rm -rf $(UPF_DIR) && mkdir -p $(UPF_DIR)
-	@UPF_FILE=$(UPF_FILE) UPF_DB=$(TOP)/9_eco.odb UPF_REGISTERS=$(TOP)/registers.tsv \
+	@UPF_FILE=$(UPF_FILE) UPF_DB=$(UPF_DB) UPF_REGISTERS=$(UPF_REGISTERS) \
 	  UPF_LIBS="$(UPF_LIBS)" UPF_OUT=$(UPF_DIR) \
 	  laypnr --no-guess -threads $(CHECK_THREADS) -exit tools/upf_read.tcl > $(UPF_DIR)/read.log 2>&1 \
 	  || { grep -E "ERROR|WARNING|^Error" $(UPF_DIR)/read.log | head -10; echo "UPF FAIL: the reader stopped"; exit 1; }
