@@ -36,6 +36,7 @@ include tools/flow.mk
 -include tools/sim.mk
 include mk/mutants.mk
 -include tools/mutants.mk
+include mk/eco.mk
 
 .PHONY: all ci ci-steps ci-flow bench-signoff equivalence early floorplan-check pictures power-sources \
         synth-lane floorplan-lane place-lane route-lane lane-views \
@@ -46,7 +47,7 @@ all: route-lane route-top
 # Each step runs even when an earlier one failed, and the last line counts
 # them. The benches share nothing with the build steps, so the two groups
 # run side by side, each step of a group after the one before.
-CI_BENCH := bench-lane bench-top
+CI_BENCH := bench-lane bench-top bench-eco sim-level
 CI_BUILD := ci-flow equivalence equivalence-top mutant-proofs early floorplan-check own-tests
 
 ci:
@@ -240,26 +241,36 @@ bench-lane:
 bench-top:
 	signoff run signoff/stawell.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci_stawell
 
+# The ECO top's testbench on the patched copy of the RTL and testbench
+bench-eco: eco-src
+	signoff run signoff/stawell_eco.toml --only lock,design,bench -j $(THREADS) --out build/signoff/ci_stawell_eco
+
 # Own simulations that fit in CI; the time-base wrap takes 13 minutes and
 # runs in test-long
 own-tests: sim-model sim-xcheck sim-power-cycle sim-random-start
 
 test-long: sim-wrap
 
-# Both levels to GDS, then a whole sign-off run of each, the lane first,
-# since the top's run needs the lane's verdict. SIGNOFF_FLAGS may add
-# --record.
+# Both levels to GDS and the ECO on the top, then a whole sign-off run of
+# each, the lane first, since the tops' runs need the lane's verdict. The
+# base top's own checks run beside the ECO top's sign-off. SIGNOFF_FLAGS
+# may add --record.
 SIGNOFF_FLAGS ?=
 
-signoff: $(LANE)/final.gds $(TOP)/final.gds views-top
+signoff: $(LANE)/final.gds $(TOP)/final.gds views-top $(ECO)/final.gds
 	@if test -n "$(DRY_RUN)"; then echo "signoff: not started in a dry run"; exit 0; fi; \
 	  signoff run signoff/stawell_lane.toml -j $(THREADS) $(SIGNOFF_FLAGS) > build/stawell_lane/signoff.log 2>&1; \
 	  lane=$$?; tail -1 build/stawell_lane/signoff.log; \
 	  signoff run signoff/stawell.toml -j $(THREADS) $(SIGNOFF_FLAGS) > build/stawell/signoff.log 2>&1; \
 	  top=$$?; tail -1 build/stawell/signoff.log; \
-	  $(MAKE) --no-print-directory -k -j2 CHECK_THREADS=1 checks; \
+	  signoff run signoff/stawell_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) > $(ECO)/signoff.log 2>&1 & \
+	  eco_run=$$!; \
+	  $(MAKE) --no-print-directory -k -j2 CHECK_THREADS=1 checks check-base; \
 	  checks=$$?; \
-	  test $$lane -eq 0 -a $$top -eq 0 -a $$checks -eq 0
+	  wait $$eco_run; eco=$$?; tail -1 $(ECO)/signoff.log; \
+	  $(MAKE) --no-print-directory -k -j2 CHECK_THREADS=1 checks-eco eco-nets; \
+	  eco_checks=$$?; \
+	  test $$lane -eq 0 -a $$top -eq 0 -a $$eco -eq 0 -a $$checks -eq 0 -a $$eco_checks -eq 0
 
 # The supply taps of the top and the landings of the lane, as [power]
 # tables for the sign-off configurations
@@ -456,4 +467,4 @@ FORCE:
 # ============================================================================
 
 include mk/handoff.mk
-include mk/eco.mk
+-include mk/eco_checks.mk

@@ -390,3 +390,151 @@ flag rises one cycle later. Reports now also wait while a decision may
 start. The bench run ``decision_reject`` presents a rejection next to the
 start of a decision with ``m_est_ready`` low and checks that the batch
 finds its four places.
+
+5. Peak level ECO review
+------------------------
+
+The plan of release 1.3 (specification, section 12, and interface
+specification, section 7.8, as first written) was reviewed against the
+requirements alone before the first ECO run. The review worked the level
+formula at boundary values, recomputed the wire lengths and timing of the
+new paths, and followed each step of the ECO flow. Its findings, the
+ECO's own risks (X1 to X6) and their cover are listed below.
+
+.. list-table:: Peak level ECO review findings and risks
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - case
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - E1
+     - Cones compared by their cells and boundary names count a register
+       as changed when synthesis maps its unchanged logic differently,
+       and miss two cones with the same cells wired differently.
+     - high
+     - Cones are compared by function on 1,024 patterns of mixed density,
+       and the step fails unless exactly the 24 D pins change. Structural
+       comparison had marked 7,897 endpoints as changed.
+     - ``make eco`` (``scripts/eco_cone.py --expect``), sign-off ``equiv``
+   * - E2
+     - The unit test's values have all bits below the leading one equal,
+       so a level that takes ``b`` as the OR of the lower bits passes
+       (``Q`` = 5 gives 4, the OR gives 5).
+     - medium
+     - The unit testbench adds ``2^k + 1``, ``3 x 2^k`` and
+       ``3 x 2^k - 1`` for every ``k``.
+     - ``make sim-level``
+   * - E3
+     - The level already reaches 63 at ``Q = 3 x 2^30``, not only from
+       ``2^32``.
+     - low
+     - Interface specification, section 7.8, says so; the unit testbench
+       drives both values.
+     - ``make sim-level``
+   * - E4
+     - The plan said the inputs hold still while the word is presented,
+       but ``S_LANE`` of the next lane reloads ``metric_current`` while a
+       written word waits for ``m_est_ready``.
+     - medium
+     - The level only has to be right in the cycle in which the FIFO
+       writes the word, in ``S_PRESENT``, where the lane, ``best_cand``
+       and the metrics are those of the presented lane. The FIFO then
+       holds it. Specification, section 12.1, says so.
+     - testbench ``ready_stall`` and every run, which compare the level
+       of every estimate
+   * - E5
+     - Missed and rejected reports must carry 0 in bits 5:0.
+     - medium
+     - The FIFO's source multiplexer already writes 0 there; the new
+       logic only feeds the estimate's input. The patched testbench keeps
+       the check that reports have 0 in bits 5:0.
+     - testbench ``order_drop``, ``deadlines``, ``decision_reject``
+   * - E6
+     - The farthest metric register is 2.25 to 2.7 mm of wire from the
+       FIFO, not 1.8 mm, so up to three repeaters a path.
+     - low
+     - Distances recomputed in section 12.1. Repair inserts the
+       repeaters; the new paths meet setup by 0.80 ns at the slow corner.
+     - sign-off ``slack`` and ``electrical``, ``make eco-nets``
+   * - E7
+     - Cells with only new neighbours have no position to average, and
+       repair buffers could be legalized with base cells free to move.
+     - medium
+     - Such cells take the mean of their new neighbours over twelve
+       passes. Base cells stay locked from placement to routing.
+     - ``frozen`` placement (no cell moved), run E3
+   * - E8
+     - Base nets that gain a load slow existing paths, and their dont_touch
+       drivers can't be resized.
+     - medium
+     - Gate reuse cut the touched base nets to 72. Repair buffers them
+       where needed. Sign-off times every endpoint, and the run record
+       lists the base paths whose slack changed.
+     - sign-off ``slack``, run record "Peak level ECO"
+   * - E9
+     - Flops with D tied low are what synthesis removes; without them the
+       ECO would need new flops, new clock pins and new scan cells.
+     - high
+     - Release 1.2 kept all 24 (``set_register_policy keep``). The cone
+       step fails if an endpoint is missing in either netlist, and the
+       ECO stage fails if a register is missing in the database.
+     - ``make eco``, ``frozen`` clock tree, ``make check-scan`` on the
+       ECO netlist
+   * - E10
+     - Tie cells left without a load stay in the layout.
+     - low
+     - The three are removed and listed under ``[frozen]`` except.
+     - ``frozen``, goal ``cells_removed``
+   * - E11
+     - No check shows that the new timing model has arcs to
+       ``m_est_data[5:0]`` like bits 63:6.
+     - low
+     - The hand-off is rebuilt from the ECO's database and sign-off
+       parasitics, and ``make check-views`` holds every model's arcs to
+       the ECO's own port timing.
+     - ``make handoff``, ``make check-views``
+   * - X1
+     - Gate reuse by equal patterns is not a proof; a gate equal on every
+       pattern but not in general gives a wrong level.
+     - high
+     - Seen in run E2 (bits 4 and 5 of eight registers). Patterns now come
+       in groups of 3 to 97% ones; only nets with at least 32 ones and 32
+       zeros are reused.
+     - sign-off ``equiv`` and ``rtl``, ``make check-equivalence`` on the
+       ECO netlist
+   * - X2
+     - Layout repair restructures synthesized gates, so a gate name of the
+       base's synthesis can hold another function in the routed database.
+     - high
+     - Seen in run E1 (24 registers wrong). Gates are matched on the
+       routed netlist.
+     - sign-off ``equiv``
+   * - X3
+     - New paths into flops on gated clocks could meet hold only on the
+       flow's estimate.
+     - low
+     - The 24 flops keep their clocks; the new paths are long. Hold on
+       them is 0.08 ns or more at the fast corner.
+     - sign-off ``slack`` hold, ``make check-flat``
+   * - X4
+     - Scan chains through the 24 flops could be broken by the D pin moves.
+     - low
+     - Only D pins move; SCD, SCE and clocks stay.
+     - ``make check-scan`` on the ECO netlist
+   * - X5
+     - The detailed router reroutes base nets beside the new wires, which
+       can slow base paths that the ECO does not touch.
+     - medium
+     - Accepted. The worst base path lost 0.07 ns (0.510 to 0.439 ns at
+       the slow corner) and still has the least slack of the top.
+     - sign-off ``slack``, run record "Peak level ECO"
+   * - X6
+     - A clean ``make`` could drift from release 1.2 once ECO files are in
+       the tree.
+     - medium
+     - The base's DEF and GDS and the lane's are compared with release
+       1.2's hashes.
+     - ``make check-base``

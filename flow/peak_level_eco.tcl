@@ -325,6 +325,13 @@ report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_c
 report_checks -path_delay min -group_path_count 10 -sort_by_slack -format full_clock_expanded -fields {fanout cap slew} -digits 3 > $results/9_eco_hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/9_eco_electrical.txt
 
+# Typical extraction, which the base's typical views leave in its folder
+# and the IR fault reads
+set corner typ
+extracted_parasitics
+set corner slow
+extracted_parasitics
+
 # Paths through the new logic
 set cone_outputs [get_pins -of_objects [get_cells eco_cone_*] -filter "direction == output"]
 report_checks -through $cone_outputs -path_delay max -group_path_count 10 -format full_clock_expanded \

@@ -76,3 +76,38 @@ $(ECO)/final.gds: $(ECO)/final.def $(LANE)/final.gds $(LANE)/stawell_lane.lef fl
 
 .PHONY: eco
 eco: $(ECO)/final.gds
+
+# ============================================================================
+# New and rerouted nets
+# ============================================================================
+
+# The nets that the ECO added, repinned or rerouted against release 1.2's
+# routed top, and their worst slew at each corner with sign-off's netlist
+# and parasitics
+ECO_SIGNOFF := build/signoff/stawell-eco
+ECO_REPORT  := $(or $(CHECK_DIR),build/checks)/eco
+
+.PHONY: eco-nets
+eco-nets: $(foreach corner,slow typ fast,$(ECO_REPORT)/slew_$(corner).log)
+
+$(ECO_REPORT)/nets.txt: $(TOP)/final.def $(ECO)/final.def scripts/eco_nets.py
+	@mkdir -p $(dir $@)
+	python3 scripts/eco_nets.py $(TOP)/final.def $(ECO)/final.def --list $@
+
+$(ECO_REPORT)/slew_%.log: $(ECO_REPORT)/nets.txt scripts/eco_slew.tcl constraints/stawell.sdc $(ECO_SIGNOFF)/report.json
+	ECO_CORNER=$* ECO_SIGNOFF=$(ECO_SIGNOFF) ECO_LANE_VIEWS=$(LANE) ECO_NETS=$< \
+	  sta -no_init -no_splash -exit scripts/eco_slew.tcl > $@.new 2>&1 || { tail -20 $@.new; exit 1; }
+	@grep -q "^ECO SLEW PASS" $@.new || { grep "^ECO SLEW" $@.new; exit 1; }
+	@mv $@.new $@
+	@grep "^ECO SLEW" $@
+
+# ============================================================================
+# Release 1.2 unchanged
+# ============================================================================
+
+# The base top and the lane that the ECO starts from and reuses must be
+# release 1.2's, byte for byte.
+.PHONY: check-base
+check-base: $(TOP)/final.gds $(LANE)/final.gds
+	@grep -v '^#' eco/release_1.2.sha256 | sha256sum -c - || { echo "BASE FAIL: not release 1.2's layout"; exit 1; }
+	@echo "BASE PASS: release 1.2's layout"

@@ -2,9 +2,11 @@
 # handoff.mk : hand-off set of the top and its model check
 # ============================================================================
 
-# Session logs and the model check stay out of the hand-off folder.
+# The set is built from the ECO's routed top (release 1.3). Session logs
+# and the model check stay out of the hand-off folder.
 HANDOFF              := build/handoff
-HANDOFF_SIGNOFF      := build/signoff/stawell
+HANDOFF_TOP          := $(ECO)
+HANDOFF_SIGNOFF      := build/signoff/stawell-eco
 HANDOFF_LANE_SIGNOFF := build/signoff/stawell_lane
 HANDOFF_CHECK        := $(or $(CHECK_DIR),build/checks)/views
 
@@ -34,8 +36,8 @@ HANDOFF_VIEWS    := $(HANDOFF)/stawell.gds $(HANDOFF)/stawell.upf $(HANDOFF)/sta
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_CHECK)/check.log scripts/handoff_manifest.py
 	python3 scripts/handoff_manifest.py $(HANDOFF) \
 	  --signoff $(HANDOFF_SIGNOFF)/report.json --signoff $(HANDOFF_LANE_SIGNOFF)/report.json \
-	  --check $(HANDOFF_CHECK)/check.log --gds $(TOP)/final.gds --database $(TOP)/9_eco.odb \
-	  --def $(TOP)/final.def --upf constraints/stawell.upf
+	  --check $(HANDOFF_CHECK)/check.log --gds $(HANDOFF_TOP)/final.gds --database $(HANDOFF_TOP)/9_eco.odb \
+	  --def $(HANDOFF_TOP)/final.def --upf constraints/stawell.upf
 
 # ============================================================================
 # Sign-off results
@@ -43,7 +45,7 @@ handoff: $(HANDOFF_VIEWS) $(HANDOFF_CHECK)/check.log scripts/handoff_manifest.py
 
 # The models are timed with sign-off's parasitics. A failed sign-off still
 # leaves them, and the manifest then records its verdict.
-$(HANDOFF_SIGNOFF)/report.json: $(TOP)/final.def $(TOP)/final.gds
+$(HANDOFF_SIGNOFF)/report.json: $(HANDOFF_TOP)/final.def $(HANDOFF_TOP)/final.gds
 	@if test -n "$(DRY_RUN)"; then echo "handoff: sign-off not started in a dry run"; exit 0; fi; \
 	  $(MAKE) --no-print-directory signoff || test -s $@
 
@@ -54,7 +56,7 @@ $(SPEF_slow) $(SPEF_typ) $(SPEF_fast): $(HANDOFF_SIGNOFF)/report.json
 # Views
 # ============================================================================
 
-$(HANDOFF)/stawell.gds: $(TOP)/final.gds
+$(HANDOFF)/stawell.gds: $(HANDOFF_TOP)/final.gds
 	@mkdir -p $(HANDOFF)
 	cp $< $@
 
@@ -62,18 +64,18 @@ $(HANDOFF)/stawell.upf: constraints/stawell.upf
 	@mkdir -p $(HANDOFF)
 	cp $< $@
 
-$(HANDOFF)/stawell_pins.rst: $(TOP)/final.def scripts/pin_order.py
+$(HANDOFF)/stawell_pins.rst: $(HANDOFF_TOP)/final.def scripts/pin_order.py
 	@mkdir -p $(HANDOFF)
 	python3 scripts/pin_order.py $< $@
 
-HANDOFF_SOURCES := $(TOP)/9_eco.odb $(LANE)/stawell_lane.lef flow/views_top.tcl constraints/stawell.sdc $(FLOW_COMMON)
+HANDOFF_SOURCES := $(HANDOFF_TOP)/9_eco.odb $(LANE)/stawell_lane.lef flow/views_top.tcl constraints/stawell.sdc $(FLOW_COMMON)
 
 define model_rule
 $(call model_file,$(1)) $(if $(filter func_slow,$(1)),$(HANDOFF_PHYSICAL)) &: $(HANDOFF_SOURCES) $(SPEF_$(call model_corner,$(1)))
 	@mkdir -p $(HANDOFF) $(HANDOFF_CHECK)
 	CORNER=$(call model_corner,$(1)) VIEWS_MODE=$(call model_mode,$(1)) SDC_NO_DRIVERS=1 VIEWS_OUT=$(HANDOFF) \
 	  VIEWS_SPEF=$(SPEF_$(call model_corner,$(1))) \
-	  $$(call layout,stawell,flow/views_top.tcl,$(HANDOFF_CHECK)/views_$(1).log)
+	  $$(call layout_in,stawell,$(HANDOFF_TOP),flow/views_top.tcl,$(HANDOFF_CHECK)/views_$(1).log)
 endef
 $(foreach model,$(HANDOFF_MODELS),$(eval $(call model_rule,$(model))))
 

@@ -59,6 +59,9 @@ SRAMs and lanes included.
    36    lane   GDS, ECO     +0.876   0.000    +0.035   0         --    440,803    clock trees and long wires
    36    top    GDS, ECO     +0.495   0.000    +0.031   0         --    4,105,452  clock trees and long wires
    38    top    GDS, ECO     +0.487   0.000    +0.031   0         --    4,105,491  clock trees and long wires
+   41    top    peak level   +0.334   0.000    +0.031   0         0     --         peak level ECO, run E1
+   42    top    peak level   +0.422   0.000    +0.031   0         0     --         peak level ECO, run E2
+   43    top    peak level   +0.424   0.000    +0.031   0         0     4,108,982  peak level ECO, run E3
    ===== ====== ============ ======== ======== ======== ========= ===== ========== ==============================
 
 Run 5 is a clean rebuild of both levels by ``make signoff``, which gave

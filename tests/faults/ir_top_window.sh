@@ -9,12 +9,20 @@
 # whose bench is the same workload with the same seed, and the layout from
 # the routed DEF with the flow's own typical extraction. The lanes' own
 # windows are not run, to keep the fault short.
+#
+# The first argument names the window. A second, NAME=FOLDER, takes the
+# top from FOLDER (the ECO top), with its taps from signoff/NAME.toml;
+# CHECK_BENCH and CHECK_RTL in the environment then name the patched
+# testbench and RTL.
 
 set -e
 window=$1
+top=${2:-stawell=build/stawell}
+name=${top%%=*}
+folder=${top#*=}
 power=build/faults/checks/power
 mkdir -p $power/$window/top
-sh tests/faults/netlists.sh stawell_lane stawell
+sh tests/faults/netlists.sh stawell_lane $top
 
 python3 -c '
 import json, sys
@@ -25,12 +33,12 @@ for edge in ("start", "end"):
 ' $window > build/faults/workload.log
 
 make --no-print-directory CHECK_DIR=build/faults/checks CHECK_THREADS=1 WORKLOAD_LOG=build/faults/workload.log \
-  LANE_FINAL=build/faults/stawell_lane.v TOP_FINAL=build/faults/stawell.v \
-  $power/$window.vcd $power/stawell_taps.tcl
+  LANE_FINAL=build/faults/stawell_lane.v TOP_FINAL=build/faults/$name.v \
+  $power/$window.vcd $power/${name}_taps.tcl
 
-LEVEL=stawell LANE_VIEWS=build/stawell_lane WINDOW_DEF=build/stawell/final.def \
-  WINDOW_SPEF=build/stawell/extracted_typ_typ.spef WINDOW_VCD=$power/$window.vcd WINDOW_SCOPE=stawell_tb/dut \
-  WINDOW_SOURCES=$power/stawell_taps.tcl WINDOW_OUT=$power/$window/top \
+LEVEL=stawell LANE_VIEWS=build/stawell_lane WINDOW_DEF=$folder/final.def \
+  WINDOW_SPEF=$folder/extracted_typ_typ.spef WINDOW_VCD=$power/$window.vcd WINDOW_SCOPE=stawell_tb/dut \
+  WINDOW_SOURCES=$power/${name}_taps.tcl WINDOW_OUT=$power/$window/top \
   openroad -no_init -threads 1 -exit scripts/ir_window.tcl > $power/$window/top/run.log 2>&1 \
   || { tail -20 $power/$window/top/run.log; exit 1; }
 grep "^power:" $power/$window/top/run.log
