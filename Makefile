@@ -441,7 +441,7 @@ check-mbist: sim-mbist-netlist
 # ============================================================================
 
 pictures: runs/stawell_lane_place.png runs/stawell_place.png runs/stawell_lane_route.png runs/stawell_route.png \
-          runs/stawell_clock.png runs/stawell_lane_clock.png
+          runs/stawell_clock.png runs/stawell_lane_clock.png runs/stawell_eco_route.png
 
 runs/%_place.png: build/%/5_place.def flow/picture.tcl
 	LEVEL=$* LANE_VIEWS=$(LANE) PICTURE_DEF=$< PICTURE=$@ PICTURE_RESOLUTION=$(if $(filter stawell,$*),6.0,2.5) \
@@ -454,6 +454,11 @@ runs/%_route.png: build/%/final.def flow/picture.tcl
 runs/%_clock.png: build/%/final.def flow/picture.tcl
 	LEVEL=$* LANE_VIEWS=$(LANE) PICTURE_DEF=$< PICTURE=$@ PICTURE_CLOCK=1 PICTURE_RESOLUTION=$(if $(filter stawell,$*),6.0,2.5) \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > build/$*/picture_clock.log 2>&1
+
+# The ECO top, whose DEF lies in its own folder
+runs/stawell_eco_route.png: $(ECO)/final.def flow/picture.tcl
+	LEVEL=stawell LANE_VIEWS=$(LANE) PICTURE_DEF=$< PICTURE=$@ PICTURE_RESOLUTION=6.0 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(ECO)/picture_route.log 2>&1
 
 build/%/5_place.def: build/%/5_place.odb ;
 
