@@ -18,6 +18,25 @@ stawell,setup_slack_ns,0.477769
 stawell,synth_cells,17024
 stawell,timed_endpoints,66512
 stawell,wire_length_um,3.57875e+06
+stawell-eco,bench_burst_interval_cycles,8350
+stawell-eco,bench_lane_cycles,33234
+stawell-eco,bench_power_heavy_end_ns,673853
+stawell-eco,bench_power_heavy_start_ns,669588
+stawell-eco,bench_power_load_end_ns,919313
+stawell-eco,bench_power_load_start_ns,915050
+stawell-eco,cell_area_um2,561187
+stawell-eco,core_area_um2,5.18419e+06
+stawell-eco,die_area_um2,5.46965e+06
+stawell-eco,excepted_endpoints,10434
+stawell-eco,exceptions,10
+stawell-eco,hold_slack_ns,0.033359
+stawell-eco,max_delays_ns,16.19
+stawell-eco,period_ns,8.695
+stawell-eco,power_mw,104.492
+stawell-eco,setup_slack_ns,0.438651
+stawell-eco,synth_cells,17219
+stawell-eco,timed_endpoints,66608
+stawell-eco,wire_length_um,3.63604e+06
 stawell_lane,bench_burst_interval_cycles,8350
 stawell_lane,bench_lane_cycles,33234
 stawell_lane,bench_power_heavy_end_ns,673853
