@@ -2,6 +2,65 @@
 .. release_notes.rst : releases of the block
 .. ==========================================================================
 
+Stawell-PTE release 1.3
+=======================
+
+1. Release
+----------
+
+Release 1.3 of ``stawell`` is release 1.2's routed top with the peak
+level ECO of the specification, section 12, built by ``make eco`` and
+signed off in run 44, a clean ``make signoff SIGNOFF_FLAGS=--record`` of
+commit ``d8723d1``, which ended SIGNOFF PASS for the lane, release 1.2's
+top and the ECO top with every own check passing on both tops. Run 45 is
+``signoff run --release`` of the lane and the ECO top on that layout at
+commit ``fae355e``: the lane ended SIGNOFF PASS; the ECO top's release run
+had not ended when these notes were written. ``make handoff`` builds the hand-off set
+from the ECO top. The lanes are release 1.2's, reused as they are.
+
+2. Changes since release 1.2
+----------------------------
+
+Bits 5:0 of the result word carry the level of the best candidate's
+metric, two steps for each doubling, 0 below 2 and 63 from
+``3 x 2^30`` on (interface specification, section 7.8). Missed and
+rejected reports keep 0 there. The estimate takes no extra cycle, and no
+port, register, mode or limit changed. The 24 flops of those bits were
+already in release 1.2 with their D pins tied low; the ECO drives them
+from 186 new gates and 168 repair buffers and removes the three tie cells.
+No cell of release 1.2 moved or changed size. The testbench patch models
+the level, compares it in every estimate and adds the run ``levels``, and
+a unit testbench drives the level logic over 340 values
+(``make sim-level``).
+
+The table compares the ECO top with release 1.2's top (runs 39 and 44,
+slow corner for setup, fast corner for hold).
+
+.. table:: Release 1.3 against release 1.2
+
+   ============================================== ============= =============
+   figure                                         release 1.2   release 1.3
+   ============================================== ============= =============
+   setup slack, top                               +0.478 ns     +0.439 ns
+   setup slack, new paths                         --            +0.803 ns
+   hold slack, top                                +0.034 ns     +0.033 ns
+   hold slack, new paths                          --            +0.495 ns
+   cell area                                      557,696 um2   561,187 um2
+   wire length                                    3,578.7 mm    3,636.0 mm
+   power at the heavy window, top with lanes      104.45 mW     104.49 mW
+   top's own power, heavy and load windows        27.88,        27.92,
+                                                  44.79 mW      44.83 mW
+   static IR drop, both levels, worst rail        0.663%        0.664%
+   ============================================== ============= =============
+
+3. Known limits
+---------------
+
+Those of release 1.2 stand. Levels of 32 and more, and the saturation,
+are reached by the unit testbench only, since no testbench run drives
+the metric that high. The router rerouted 752 base nets beside the new
+wires, which cost the worst base path 0.07 ns.
+
 Stawell-PTE release 1.2
 =======================
 

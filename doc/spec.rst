@@ -1019,7 +1019,7 @@ needs, as the table below shows.
    cells_removed   3         the tie cells of the 24 D pins, left without a load
    nets_rerouted   1,500     about 420 nets on new pins and touched base nets, and
                              their neighbours, which the detailed router moves as
-                             well (1,172 in run E3)
+                             well (1,172 in runs E3 and 44)
    =============== ========= ===========================================================
 
 12.4 Checks
@@ -1034,3 +1034,13 @@ level logic at ``Q`` of 0 to 3, at every power of two, one below and one
 above it, at ``3 x 2^k`` and one below it, and at the saturating values.
 CI runs the ECO configuration's lock, design and testbench checks on the
 patched copy and the unit testbench.
+
+The testbench's runs give levels of 0 to 29, since their windows never
+drive a metric near ``2^32``. Levels of 32 and more, and the saturation,
+are therefore reached by the unit testbench alone. Of the mutants that
+sign-off drew over the patched RTL in run 44, one survivor lies in
+``peak_level``: bit 5 of the constant in ``position == 6'd32`` inverted,
+which removes the saturation. The unit testbench fails on that change (11
+of its 340 values), but sign-off counts only the block's testbench, and
+no proof shows that the block's inputs cannot drive the metric to
+``2^32``.

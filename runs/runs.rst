@@ -155,6 +155,13 @@ own, with nine bench runs.
    39    top    all, recorded    +0.478    +0.034    0     0.52   PASS
    40    lane   all, release     +0.931    +0.041    0     0.044  PASS
    40    top    all, release     +0.478    +0.034    0     0.52   PASS
+   E3    ECO    logic, timing,   +0.439    +0.033    --    0.52   all passed
+                layout
+   44    lane   all, recorded    +0.931    +0.041    0     0.044  PASS
+   44    top    all, recorded    +0.478    +0.034    0     0.52   PASS
+   44    ECO    all, recorded    +0.439    +0.033    0     0.52   PASS
+   45    lane   all, release     +0.931    +0.041    0     0.044  PASS
+   45    ECO    all, release     --        --        --    --     not ended when recorded
    ===== ====== ================ ========= ========= ===== ====== ==================================
 
 Runs 22 to 40 are those of release 1.2, recorded in "Clock trees and
@@ -165,3 +172,14 @@ the same at commit ``216597f``, whose layout equals run 38's; it took 75
 minutes and wrote ``runs/signoff.csv``. Run 40 is ``signoff run
 --release`` of both levels on run 39's layout at commit ``1e991e9``, and
 ``runs/signoff_run40.txt`` is an excerpt of its logs.
+
+Runs 41 to 43 (E1 to E3) are the peak level ECO of release 1.3, recorded
+in "Peak level ECO" (``runs/peak_level_eco.rst``); the ECO row is the top
+after the ECO, sign-off configuration ``stawell_eco``. Run 44 is ``make
+signoff SIGNOFF_FLAGS=--record`` in a clean checkout of commit
+``d8723d1``: it rebuilt release 1.2's layout byte for byte, ran the ECO
+(equal to run 43's DEF), signed off the lane, the base top and the ECO
+top, and ran every own check on both tops, in 132 minutes. Run 45
+is ``signoff run --release`` of the lane and the ECO top on run 44's
+layout at commit ``fae355e``, and ``runs/signoff_run45.txt`` is an excerpt
+of its logs.
