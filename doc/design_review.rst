@@ -538,3 +538,27 @@ ECO's own risks (X1 to X6) and their cover are listed below.
      - The base's DEF and GDS and the lane's are compared with release
        1.2's hashes.
      - ``make check-base``
+
+The locked testbench is not edited. Its changes for the level are the
+patch ``eco/peak_level_bench.patch``, which adds the level's model and
+comparison and the run ``levels`` and weakens no check. Its hunks touch the
+lines below (line numbers of the locked files).
+
+.. table:: Lines of the locked testbench that the patch touches
+
+   ========================== ============ ===============================================
+   file                       lines        change
+   ========================== ============ ===============================================
+   ``stawell_model_pkg.sv``   127 to 133   ``result_word`` takes a level, 0 by default
+   ``stawell_model_pkg.sv``   136 to 144   the level goes into bits 5:0;
+                                           ``metric_level`` computes it from the metric
+   ``stawell_model_pkg.sv``   344 to 356   an estimate's word takes the level of
+                                           ``Q[c*]``; ``describe_word`` prints it
+   ``stawell_model_pkg.sv``   741 to 747   the check of bits 5:0 at 0 applies to every
+                                           status but estimate; estimates are compared
+                                           as whole words, level included
+   ``stawell_tb.sv``          1207 to 1220 the run prints the range of levels it saw
+   ``stawell_tb_tests.svh``   1206 to 1211 new run ``levels``: eight bursts with windows
+                                           scaled from 1.25 down to 0
+   ``stawell_tb_tests.svh``   1312 to 1317 ``levels`` added to the run list
+   ========================== ============ ===============================================

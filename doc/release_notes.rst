@@ -14,8 +14,9 @@ signed off in run 44, a clean ``make signoff SIGNOFF_FLAGS=--record`` of
 commit ``d8723d1``, which ended SIGNOFF PASS for the lane, release 1.2's
 top and the ECO top with every own check passing on both tops. Run 45 is
 ``signoff run --release`` of the lane and the ECO top on that layout at
-commit ``fae355e``: the lane ended SIGNOFF PASS; the ECO top's release run
-had not ended when these notes were written. ``make handoff`` builds the hand-off set
+commit ``fae355e``: both ended SIGNOFF PASS (lane 31 passed, ECO top 33
+passed, with the record and, at the ECO top, all twelve faults). ``make
+handoff`` builds the hand-off set
 from the ECO top. The lanes are release 1.2's, reused as they are.
 
 2. Changes since release 1.2

@@ -77,6 +77,10 @@ nets of both DEF files, and the table gives its counts with sign-off's.
    wire length                      +57.3 mm sign-off, 3,578.7 to 3,636.0 mm
    ================================ ======== ============================================
 
+Run 44 rebuilt the same ECO from a clean checkout: its DEF equals run E3's
+byte for byte, and its sign-off figures equal those above. The routed ECO
+top is pictured in ``runs/stawell_eco_route.png`` (``make pictures``).
+
 Of the nets that the router rerouted, 752 only lie next to new wires. The
 router reroutes them to make room, as the ECO notes of the sign-off
 command's help say it does.
@@ -85,7 +89,7 @@ command's help say it does.
 -------------------------
 
 The table compares the sign-off figures of release 1.2 (run 40) with
-those of the ECO top. Setup is at the slow corner and hold at the fast
+those of the ECO top (run E3, equal to runs 44 and 45). Setup is at the slow corner and hold at the fast
 corner, both with 5% OCV.
 
 .. table:: Release 1.2 against the ECO top

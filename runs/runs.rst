@@ -161,7 +161,7 @@ own, with nine bench runs.
    44    top    all, recorded    +0.478    +0.034    0     0.52   PASS
    44    ECO    all, recorded    +0.439    +0.033    0     0.52   PASS
    45    lane   all, release     +0.931    +0.041    0     0.044  PASS
-   45    ECO    all, release     --        --        --    --     not ended when recorded
+   45    ECO    all, release     +0.439    +0.033    0     0.52   PASS
    ===== ====== ================ ========= ========= ===== ====== ==================================
 
 Runs 22 to 40 are those of release 1.2, recorded in "Clock trees and

@@ -32,9 +32,9 @@ top, sign-off of all three and every own check on both tops. It ended
 **SIGNOFF PASS** for the lane, the base top and the ECO top
 (`stawell-eco`, 32 passed, its twelve faults included), with every own
 check passing on both tops. Run 45 is `signoff run --release` of the lane
-and the ECO top on run 44's layout at commit `fae355e`: the lane ended
-**SIGNOFF PASS** (31 passed, with the record); the ECO top's release run
-had not ended when this README was written.
+and the ECO top on run 44's layout at commit `fae355e`: both ended
+**SIGNOFF PASS** (lane 31 passed, ECO top 33 passed, each with the record
+and the ECO top with all twelve faults).
 `signoff/pending` is empty. `make handoff` built the hand-off set from
 the ECO top (run 44's sign-off folder), and `make check-views` passed on
 it (7 models within 15 ps of the block).
@@ -116,7 +116,8 @@ for the ECO top, unless the row names another run.
 | bench time, all ten runs | 40 s guideline | 24.1 s top, 31.5 s lane under run 39's load (22.1 s on four free cores, release 1.1) | sign-off `rtl_simulation_s`, run 39 |
 | timing models against the block | not kinder by over 15 ps | 7 models within 15 ps, reset arcs included | `make check-views`, run 40's parasitics |
 | power at the heavy window | -- | lane 19.18 mW; top with its lanes 104.45 mW (1.1: 19.19, 103.90) | sign-off, run 39 |
-| sign-off, every level and mode | SIGNOFF PASS | SIGNOFF PASS at both levels, at release | `signoff run --release`, run 40 |
+| sign-off, every level and mode | SIGNOFF PASS | SIGNOFF PASS at both levels, at release (release 1.2) | `signoff run --release`, run 40 |
+| sign-off of release 1.3, lane and ECO top | SIGNOFF PASS | SIGNOFF PASS for both, at release | `signoff run --release`, run 45 |
 
 The placed cells are counted from the routed DEF files without fill cells,
 decoupling cells and antenna diodes, and the four lanes count four times.
