@@ -36,7 +36,6 @@ include tools/flow.mk
 -include tools/sim.mk
 include mk/mutants.mk
 -include tools/mutants.mk
-include mk/eco.mk
 
 .PHONY: all ci ci-steps ci-flow bench-signoff equivalence early floorplan-check pictures power-sources \
         synth-lane floorplan-lane place-lane route-lane lane-views \
@@ -47,7 +46,7 @@ all: route-lane route-top
 # Each step runs even when an earlier one failed, and the last line counts
 # them. The benches share nothing with the build steps, so the two groups
 # run side by side, each step of a group after the one before.
-CI_BENCH := bench-lane bench-top bench-eco sim-level
+CI_BENCH := bench-lane bench-top sim-level
 CI_BUILD := ci-flow equivalence equivalence-top mutant-proofs early floorplan-check own-tests
 
 ci:
@@ -241,36 +240,26 @@ bench-lane:
 bench-top:
 	signoff run signoff/stawell.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci_stawell
 
-# The ECO top's testbench on the patched copy of the RTL and testbench
-bench-eco: eco-src
-	signoff run signoff/stawell_eco.toml --only lock,design,bench -j $(THREADS) --out build/signoff/ci_stawell_eco
-
 # Own simulations that fit in CI; the time-base wrap takes 13 minutes and
 # runs in test-long
 own-tests: sim-model sim-xcheck sim-power-cycle sim-random-start
 
 test-long: sim-wrap
 
-# Both levels to GDS and the ECO on the top, then a whole sign-off run of
-# each, the lane first, since the tops' runs need the lane's verdict. The
-# base top's own checks run beside the ECO top's sign-off. SIGNOFF_FLAGS
-# may add --record.
+# Both levels to GDS, then a whole sign-off run of each, the lane first,
+# since the top's run needs the lane's verdict. The own checks run after
+# the top's sign-off. SIGNOFF_FLAGS may add --record.
 SIGNOFF_FLAGS ?=
 
-signoff: $(LANE)/final.gds $(TOP)/final.gds views-top $(ECO)/final.gds
+signoff: $(LANE)/final.gds $(TOP)/final.gds views-top
 	@if test -n "$(DRY_RUN)"; then echo "signoff: not started in a dry run"; exit 0; fi; \
 	  signoff run signoff/stawell_lane.toml -j $(THREADS) $(SIGNOFF_FLAGS) > build/stawell_lane/signoff.log 2>&1; \
 	  lane=$$?; tail -1 build/stawell_lane/signoff.log; \
 	  signoff run signoff/stawell.toml -j $(THREADS) $(SIGNOFF_FLAGS) > build/stawell/signoff.log 2>&1; \
 	  top=$$?; tail -1 build/stawell/signoff.log; \
-	  signoff run signoff/stawell_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) > $(ECO)/signoff.log 2>&1 & \
-	  eco_run=$$!; \
-	  $(MAKE) --no-print-directory -k -j2 CHECK_THREADS=1 checks check-base; \
+	  $(MAKE) --no-print-directory -k -j2 CHECK_THREADS=1 checks; \
 	  checks=$$?; \
-	  wait $$eco_run; eco=$$?; tail -1 $(ECO)/signoff.log; \
-	  $(MAKE) --no-print-directory -k -j2 CHECK_THREADS=1 checks-eco eco-nets; \
-	  eco_checks=$$?; \
-	  test $$lane -eq 0 -a $$top -eq 0 -a $$eco -eq 0 -a $$checks -eq 0 -a $$eco_checks -eq 0
+	  test $$lane -eq 0 -a $$top -eq 0 -a $$checks -eq 0
 
 # The supply taps of the top and the landings of the lane, as [power]
 # tables for the sign-off configurations
@@ -441,7 +430,7 @@ check-mbist: sim-mbist-netlist
 # ============================================================================
 
 pictures: runs/stawell_lane_place.png runs/stawell_place.png runs/stawell_lane_route.png runs/stawell_route.png \
-          runs/stawell_clock.png runs/stawell_lane_clock.png runs/stawell_eco_route.png
+          runs/stawell_clock.png runs/stawell_lane_clock.png
 
 runs/%_place.png: build/%/5_place.def flow/picture.tcl
 	LEVEL=$* LANE_VIEWS=$(LANE) PICTURE_DEF=$< PICTURE=$@ PICTURE_RESOLUTION=$(if $(filter stawell,$*),6.0,2.5) \
@@ -455,11 +444,6 @@ runs/%_clock.png: build/%/final.def flow/picture.tcl
 	LEVEL=$* LANE_VIEWS=$(LANE) PICTURE_DEF=$< PICTURE=$@ PICTURE_CLOCK=1 PICTURE_RESOLUTION=$(if $(filter stawell,$*),6.0,2.5) \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > build/$*/picture_clock.log 2>&1
 
-# The ECO top, whose DEF lies in its own folder
-runs/stawell_eco_route.png: $(ECO)/final.def flow/picture.tcl
-	LEVEL=stawell LANE_VIEWS=$(LANE) PICTURE_DEF=$< PICTURE=$@ PICTURE_RESOLUTION=6.0 \
-	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(ECO)/picture_route.log 2>&1
-
 build/%/5_place.def: build/%/5_place.odb ;
 
 clean-flow:
@@ -472,4 +456,3 @@ FORCE:
 # ============================================================================
 
 include mk/handoff.mk
--include mk/eco_checks.mk

@@ -28,6 +28,7 @@
     "rtl/top/iso_clamp.sv",
     "rtl/top/lane_port.sv",
     "rtl/top/mbist_ctrl.sv",
+    "rtl/top/peak_level.sv",
     "rtl/top/readout.sv",
     "rtl/top/stawell.sv",
     "rtl/top/time_base.sv",
@@ -84,7 +85,8 @@
       "+test=ahb_reset",
       "+test=mbist",
       "+test=lanes_off",
-      "+test=template"
+      "+test=template",
+      "+test=levels"
     ]
   },
   "spec": "doc/spec.rst",

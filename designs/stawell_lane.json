@@ -45,6 +45,7 @@
       "rtl/top/iso_clamp.sv",
       "rtl/top/lane_port.sv",
       "rtl/top/mbist_ctrl.sv",
+      "rtl/top/peak_level.sv",
       "rtl/top/readout.sv",
       "rtl/top/stawell.sv",
       "rtl/top/time_base.sv",

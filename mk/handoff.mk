@@ -2,11 +2,11 @@
 # handoff.mk : hand-off set of the top and its model check
 # ============================================================================
 
-# The set is built from the ECO's routed top (release 1.3). Session logs
+# The set is built from the routed top. Session logs
 # and the model check stay out of the hand-off folder.
 HANDOFF              := build/handoff
-HANDOFF_TOP          := $(ECO)
-HANDOFF_SIGNOFF      := build/signoff/stawell-eco
+HANDOFF_TOP          := $(TOP)
+HANDOFF_SIGNOFF      := build/signoff/stawell
 HANDOFF_LANE_SIGNOFF := build/signoff/stawell_lane
 HANDOFF_CHECK        := $(or $(CHECK_DIR),build/checks)/views
 

@@ -127,7 +127,8 @@ package stawell_model_pkg;
     peak_record_t record [3][2];
   } estimate_t;
 
-  function automatic logic [63:0] result_word(int status, int id, int candidate, int rate, int timing, int phase);
+  function automatic logic [63:0] result_word(int status, int id, int candidate, int rate, int timing, int phase,
+                                              int level = 0);
     logic [63:0] word;
     word = '0;
     word[63:62] = status[1:0];
@@ -136,7 +137,21 @@ package stawell_model_pkg;
     word[51:41] = rate[10:0];
     word[40:22] = timing[18:0];
     word[21:6]  = phase[15:0];
+    word[5:0]   = level[5:0];
     return word;
+  endfunction
+
+  // Two steps a doubling of the metric, from its leading one and the bit below
+  function automatic int metric_level(longint metric);
+    int leading;
+    int level;
+    if (metric < 2)
+      return 0;
+    leading = 1;
+    while ((metric >> (leading + 1)) != 0)
+      leading++;
+    level = 2 * leading + int'(metric[leading - 1]);
+    return level > 63 ? 63 : level;
   endfunction
 
   // ==========================================================================
@@ -344,13 +359,14 @@ package stawell_model_pkg;
       zr = longint'(record_b.yr) * record_a.yr + longint'(record_b.yi) * record_a.yi;
       zi = longint'(record_b.yi) * record_a.yr - longint'(record_b.yr) * record_a.yi;
       result.phase = phase(zr, zi);
-      result.word  = result_word(ST_ESTIMATE, id, result.candidate, result.rate, result.timing, result.phase);
+      result.word  = result_word(ST_ESTIMATE, id, result.candidate, result.rate, result.timing, result.phase,
+                                 metric_level(result.metric[result.candidate]));
       return result;
     endfunction
   endclass
 
   function automatic string describe_word(logic [63:0] word);
-    return $sformatf("status %0d id %0d cand %0d rate %0d timing %0d phase %0d zero %0d",
+    return $sformatf("status %0d id %0d cand %0d rate %0d timing %0d phase %0d level %0d",
                      word[63:62], word[61:54], word[53:52], signed'(word[51:41]), word[40:22],
                      signed'(word[21:6]), word[5:0]);
   endfunction
@@ -741,7 +757,7 @@ package stawell_model_pkg;
       end
       status = word[63:62];
       id     = word[61:54];
-      if (word[5:0] !== 0)
+      if (status != ST_ESTIMATE && word[5:0] !== 0)
         fail($sformatf("result word %016h has nonzero bits 5:0", word));
       case (status)
         ST_ESTIMATE: begin

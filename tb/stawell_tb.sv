@@ -1207,6 +1207,11 @@ module stawell_tb;
   endfunction
 
   task automatic finish_test();
+    int level;
+    int lowest;
+    int highest;
+    int at_zero;
+    int at_top;
     watch_status = 1'b0;
     wait_all_ahb();
     check_model_errors();
@@ -1215,6 +1220,24 @@ module stawell_tb;
     $display("runs: %0d AHB accesses, %0d results, %0d batches in the model, %0d dsp cycles", accesses,
              result_words.size(), model.batches, dsp_cycle);
     $display("lane memory accesses checked in %0d batches", lane_batches_checked);
+
+    // Level range of the estimates
+    lowest  = 64;
+    highest = -1;
+    at_zero = 0;
+    at_top  = 0;
+    foreach (result_words[i]) begin
+      if (result_words[i][63:62] == ST_ESTIMATE) begin
+        level   = int'(result_words[i][5:0]);
+        lowest  = level < lowest ? level : lowest;
+        highest = level > highest ? level : highest;
+        at_zero += int'(level == 0);
+        at_top  += int'(level == 63);
+      end
+    end
+    if (highest >= 0)
+      $display("estimate levels %0d to %0d, %0d at 0 and %0d at 63", lowest, highest, at_zero, at_top);
+
     if (failures == 0)
       $display("BENCH PASS");
     else

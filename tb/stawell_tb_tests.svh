@@ -1206,6 +1206,38 @@
   endtask
 
   // ==========================================================================
+  // Peak level over a range of window scales
+  // ==========================================================================
+
+  // Windows are scaled after the sanity check, from clipping down to zero, so
+  // that the levels spread over the low end and take both values of the bit
+  // below the leading one. With these templates no level above about 29 can
+  // be reached, and the saturation is left to the unit testbench.
+  task automatic test_levels();
+    real         scale [8] = '{1.25, 5.0, 1.0, 0.7, 0.35, 0.12, 0.03, 0.0};
+    int          ids [8];
+    burst_window window;
+
+    bring_up(TEMPLATES_PRELOADED, 1'b1);
+    for (int i = 0; i < 8; i++) begin
+      ids[i] = fresh_id();
+      void'(announce(ids[i], 1500000 + 10000 * i + choice.below(5000)));
+    end
+    for (int i = 0; i < 8; i++) begin
+      window = new_window(i);
+      for (int n = 0; n < N_POINTS; n++) begin
+        window.samples.re[n] = sat16(longint'(window.samples.re[n] * scale[i]));
+        window.samples.im[n] = sat16(longint'(window.samples.im[n] * scale[i]));
+      end
+      void'(send_window(ids[i], window));
+    end
+    wait_stored(SLOTS, 20000);
+    reg_write(REG_CTRL, 32'h0);
+    wait_drained(120000);
+    check_outcomes(1'b1);
+  endtask
+
+  // ==========================================================================
   // Lane power cycle, for the project's own four-state test
   // ==========================================================================
 
@@ -1312,6 +1344,7 @@
       "mbist":       test_mbist();
       "lanes_off":   test_lanes_off();
       "template":    test_template();
+      "levels":      test_levels();
       "power_cycle": test_power_cycle();
       "wrap":        test_wrap();
       default:       fail({"unknown test ", name});

@@ -452,9 +452,22 @@ module interpolator (
     end
   end
 
+  // Peak level
+  // Candidate 2's metric is the current one, which holds still from the
+  // estimate's S_LANE state until the next.
+  logic [32:0] metric_chosen;
+  logic [5:0]  level;
+
+  assign metric_chosen = best_cand[lane][1] ? metric_current : metric_best;
+
+  peak_level u_level (
+    .metric (metric_chosen),
+    .level  (level)
+  );
+
   // The word holds still while it is presented, since lane does
   assign rate     = (best_cand[lane] == 2'd1) ? offset : 11'd0;
-  assign est_data = {ST_ESTIMATE, ids[lane], best_cand[lane], rate, best_timing[lane], best_phase[lane], 6'd0};
+  assign est_data = {ST_ESTIMATE, ids[lane], best_cand[lane], rate, best_timing[lane], best_phase[lane], level};
 
   // ==========================================================================
   // Parabolic offset

@@ -9,7 +9,7 @@
 # damaged it.
 #
 # Each argument is NAME, read from build/NAME/final.def, or NAME=FOLDER,
-# read from FOLDER/final.def (the ECO top). The netlist is
+# read from FOLDER/final.def. The netlist is
 # build/faults/NAME.v either way.
 
 set -e
