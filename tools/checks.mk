@@ -3,12 +3,11 @@
 # ============================================================================
 
 # The Makefile sets CHECK_DIR, CHECK_THREADS, CHECK_SEED, LANE_FINAL,
-# TOP_FINAL and WORKLOAD_LOG, and writes the files that these runs read.
-# CHECK_BENCH and CHECK_RTL name the testbench and RTL folders, which the
-# ECO's checks take from its patched copy.
+# TOP_FINAL, WORKLOAD_LOG and CHECK_PERIOD (the dsp_clk period of the
+# grade that the checks judge), and writes the files that these runs read.
 
-CHECK_BENCH   ?= tb
-CHECK_RTL     ?= rtl
+CHECK_BENCH   := tb
+CHECK_RTL     := rtl
 CHECK_CELLS   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 CHECK_SIM     := poppy sim --threads $(CHECK_THREADS) --cache $(CHECK_DIR)/cache \
                  --timescale 1ns/1ps -nospecify -v $(CHECK_CELLS)/sg13g2_udp.v \
@@ -54,7 +53,7 @@ $(CHECK_DIR)/power/%.vcd: $(TOP_FINAL) $(LANE_FINAL) tests/power/window_dump.sv
 	 test -n "$$from" -a -n "$$to" || { echo "no $* window in $(WORKLOAD_LOG)"; exit 1; }; \
 	 echo "window $*: $$from to $$to ns"; \
 	 $(CHECK_SIM) --top stawell_tb --top window_dump -I$(CHECK_BENCH) $(NETLIST_BENCH) tests/power/window_dump.sv \
-	   +test=workload +period_ns=8.695 +window_from_ns=$$from +window_to_ns=$$to +window_vcd=$@.full \
+	   +test=workload +period_ns=$(CHECK_PERIOD) +window_from_ns=$$from +window_to_ns=$$to +window_vcd=$@.full \
 	   > $(CHECK_DIR)/power/$*.log 2>&1 || { tail -20 $(CHECK_DIR)/power/$*.log; exit 1; }
 	@grep -q "^BENCH PASS" $(CHECK_DIR)/power/$*.log || { tail -20 $(CHECK_DIR)/power/$*.log; exit 1; }
 	@sed '/^\$$dumpoff/,$$d' $@.full > $@ && rm $@.full
@@ -68,7 +67,7 @@ $(CHECK_DIR)/power/%.vcd: $(TOP_FINAL) $(LANE_FINAL) tests/power/window_dump.sv
 # neither equal nor unequal in the testbench.
 sim-mbist-netlist:
 	$(call check_sim,$(CHECK_DIR)/mbist/mbist.log,BENCH,--top stawell_tb -I$(CHECK_BENCH) $(NETLIST_BENCH) \
-	  +test=mbist +period_ns=8.695)
+	  +test=mbist +period_ns=$(CHECK_PERIOD))
 	@grep -E "MBIST_STATUS" $(CHECK_DIR)/mbist/mbist.log
 	@grep -q "clean: MBIST_STATUS 00000001 " $(CHECK_DIR)/mbist/mbist.log \
 	  && ! grep -E "MBIST_STATUS [0-9a-fA-F]*[xXzZ]" $(CHECK_DIR)/mbist/mbist.log \
@@ -79,20 +78,6 @@ sim-mbist-netlist:
 sim-power-cycle-netlist: $(CHECK_DIR)/power_cycle/lane_state.svh
 	$(call check_sim,$(CHECK_DIR)/power_cycle/bench.log,BENCH,--top stawell_tb --top lane_supply_gates \
 	  -I$(CHECK_BENCH) -I$(dir $<) $(NETLIST_BENCH) tests/power_netlist/lane_supply_gates.sv \
-	  +test=power_cycle +period_ns=8.695)
+	  +test=power_cycle +period_ns=$(CHECK_PERIOD))
 	@grep -E "^POWER|lane supply off|clamps watched" $(CHECK_DIR)/power_cycle/bench.log
 	@grep -q "^POWER PASS" $(CHECK_DIR)/power_cycle/bench.log
-
-# ============================================================================
-# Testbench runs on the ECO's patched copy
-# ============================================================================
-
-# Control outputs known from reset on, with the patched RTL and testbench
-.PHONY: sim-xcheck-eco
-
-sim-xcheck-eco: SIM_DIR     = $(ECO_SIM_DIR)
-sim-xcheck-eco: POPPY       = $(ECO_POPPY)
-sim-xcheck-eco: RTL_FILES   = $(ECO_RTL_FILES)
-sim-xcheck-eco: BENCH_FILES = $(addprefix $(ECO_SRC)/,$(BENCH_BASE))
-sim-xcheck-eco: eco-src
-	$(call bench_run,xcheck,tests/xcheck/control_ports.sv --top control_ports,+test=order_drop)

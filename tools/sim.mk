@@ -4,7 +4,7 @@
 
 SIM_DIR     ?= build/bench
 SIM_THREADS ?= 3
-SIM_PERIOD  ?= 8.695
+SIM_PERIOD  ?= 8.000
 
 KIT_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
@@ -22,7 +22,7 @@ BENCH_FILES := tb/stawell_bench_pkg.sv \
                tb/stawell_tb.sv
 
 BENCH_RUNS  := workload ready_stall decision_reject order_drop deadlines dsp_reset ahb_reset \
-               mbist lanes_off template
+               mbist lanes_off template levels
 
 RANDOM_SEEDS := 1 2 3
 
@@ -96,41 +96,15 @@ sim-wrap:
 sim-own: sim-model sim-xcheck sim-power-cycle sim-random-start sim-wrap
 
 # ============================================================================
-# Peak level ECO, on the patched copy
+# Peak level logic alone
 # ============================================================================
 
-# The patched testbench has one run more (levels).
-ECO_SIM_DIR     ?= build/bench_eco
-LEVEL_RTL       ?= $(ECO_SRC)/rtl/top/peak_level.sv
-ECO_BENCH_RUNS  := $(addprefix sim-eco-bench-,$(BENCH_RUNS) levels)
-BENCH_BASE      := $(BENCH_FILES)
+.PHONY: sim-level
 
-ECO_RTL_FILES    = $(ECO_SRC)/rtl/pkg/stawell_pkg.sv \
-                   $(sort $(wildcard $(ECO_SRC)/rtl/common/*.sv)) \
-                   $(sort $(wildcard $(ECO_SRC)/rtl/lane/*.sv)) \
-                   $(sort $(wildcard $(ECO_SRC)/rtl/top/*.sv))
-ECO_POPPY        = poppy sim --threads $(SIM_THREADS) --cache $(SIM_DIR)/cache \
-                   --timescale 1ns/1ps -nospecify -I$(ECO_SRC)/tb
-
-.PHONY: sim-level sim-eco-bench $(ECO_BENCH_RUNS)
-
-# Level logic alone
-sim-level: SIM_DIR = $(ECO_SIM_DIR)
-sim-level: POPPY   = $(ECO_POPPY)
-sim-level: eco-src
+sim-level:
 	@mkdir -p $(SIM_DIR)/logs
-	@$(POPPY) --top peak_level_tb $(LEVEL_RTL) tests/level/peak_level_tb.sv > $(SIM_DIR)/logs/level.log 2>&1 \
+	@$(POPPY) --top peak_level_tb rtl/top/peak_level.sv tests/level/peak_level_tb.sv > $(SIM_DIR)/logs/level.log 2>&1 \
 	    || { grep -E "LEVEL|ERROR" $(SIM_DIR)/logs/level.log | head -20; echo "level: FAIL"; exit 1; }
 	@grep -q "^LEVEL PASS" $(SIM_DIR)/logs/level.log \
 	    || { grep "LEVEL" $(SIM_DIR)/logs/level.log; echo "level: FAIL"; exit 1; }
 	@grep "^LEVEL PASS" $(SIM_DIR)/logs/level.log
-
-# Testbench runs with the patched RTL and testbench
-sim-eco-bench: $(ECO_BENCH_RUNS)
-
-$(ECO_BENCH_RUNS): SIM_DIR     = $(ECO_SIM_DIR)
-$(ECO_BENCH_RUNS): POPPY       = $(ECO_POPPY)
-$(ECO_BENCH_RUNS): RTL_FILES   = $(ECO_RTL_FILES)
-$(ECO_BENCH_RUNS): BENCH_FILES = $(addprefix $(ECO_SRC)/,$(BENCH_BASE))
-$(ECO_BENCH_RUNS): sim-eco-bench-%: eco-src
-	$(call bench_run,eco_$*,,+test=$*)

@@ -3,12 +3,12 @@
 # ============================================================================
 
 # The Makefile sets CHECK_DIR, CHECK_THREADS, TOP, LANE, TOP_FINAL and
-# LANE_FINAL and UPF_SIGNAL. UPF_FILE may name another power intent, such as a faulty copy,
-# and UPF_DB and UPF_REGISTERS another top's database, such as the ECO's.
+# LANE_FINAL and UPF_SIGNAL. UPF_FILE may name another power intent, such as a
+# faulty copy.
 
 UPF_FILE      ?= constraints/stawell.upf
-UPF_DB        ?= $(TOP)/9_eco.odb
-UPF_REGISTERS ?= $(TOP)/registers.tsv
+UPF_DB        := $(TOP)/9_eco.odb
+UPF_REGISTERS := $(TOP)/registers.tsv
 UPF_DIR       := $(CHECK_DIR)/upf
 UPF_LIBS      := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib \
