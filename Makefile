@@ -46,7 +46,7 @@ all: route-lane route-top
 # Each step runs even when an earlier one failed, and the last line counts
 # them. The benches share nothing with the build steps, so the two groups
 # run side by side, each step of a group after the one before.
-CI_BENCH := bench-lane bench-top sim-level
+CI_BENCH := bench-lane bench-top bench-lane-125 bench-top-125 sim-level
 CI_BUILD := ci-flow equivalence equivalence-top mutant-proofs early floorplan-check own-tests
 
 ci:
@@ -212,8 +212,8 @@ equivalence-top: $(TOP)/synth.v
 	$(call equivalence,stawell,$(WORK)/equivalence_top,$(TOP)/synth.v,$(TOP_RTL),stawell_lane,$(TOP)/stages)
 
 early: $(LANE)/4_gplace.def $(LANE)/stawell_lane.lef $(TOP)/synth.v
-	signoff run signoff/stawell_lane.toml --early $(LANE)/4_gplace.def
-	signoff run signoff/stawell.toml --early $(TOP)/synth.v
+	signoff run signoff/stawell_lane_125.toml --early $(LANE)/4_gplace.def
+	signoff run signoff/stawell_125.toml --early $(TOP)/synth.v
 
 # Both levels' floorplans with their grids, and their placements
 floorplan-check: $(LANE)/5_place.odb $(TOP)/5_place.odb
@@ -232,7 +232,7 @@ endef
 
 # The bench and its mutants at each level, each in a folder of its own so
 # that a whole run's reports stay
-bench-signoff: bench-lane bench-top
+bench-signoff: bench-lane bench-top bench-lane-125 bench-top-125
 
 bench-lane:
 	signoff run signoff/stawell_lane.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci_stawell_lane
@@ -240,26 +240,50 @@ bench-lane:
 bench-top:
 	signoff run signoff/stawell.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci_stawell
 
+# The 125 MHz grade's design files differ in the clock's period alone, so
+# its bench runs without coverage and mutants, which do not depend on it.
+bench-lane-125:
+	signoff run signoff/stawell_lane_125.toml --only lock,design,bench -j $(THREADS) --out build/signoff/ci_stawell_lane_125
+
+bench-top-125:
+	signoff run signoff/stawell_125.toml --only lock,design,bench -j $(THREADS) --out build/signoff/ci_stawell_125
+
 # Own simulations that fit in CI; the time-base wrap takes 13 minutes and
 # runs in test-long
 own-tests: sim-model sim-xcheck sim-power-cycle sim-random-start
 
 test-long: sim-wrap
 
-# Both levels to GDS, then a whole sign-off run of each, the lane first,
-# since the top's run needs the lane's verdict. The own checks run after
-# the top's sign-off. SIGNOFF_FLAGS may add --record.
+# Both levels to GDS, then a whole sign-off run of each level at each
+# grade on the same layout: the lane at both grades side by side first,
+# since each top's run needs the lane's verdict at its grade, then the top
+# at both grades side by side, then the own checks. SIGNOFF_FLAGS may add
+# --record or --release.
 SIGNOFF_FLAGS ?=
+SIGNOFF_LANES := stawell_lane stawell_lane_125
+SIGNOFF_TOPS  := stawell_125 stawell
+
+# $(call signoff_pair,NAME NAME): both runs in the background, each logged
+# beside its build, and the status of each
+define signoff_pair
+	for name in $(1); do \
+	  signoff run signoff/$$name.toml -j $(THREADS) $(SIGNOFF_FLAGS) > build/signoff_$$name.log 2>&1 & \
+	  eval "pid_$$name=$$!"; \
+	done; \
+	for name in $(1); do \
+	  eval "wait \$$pid_$$name"; status=$$?; \
+	  echo "$$name: $$(tail -1 build/signoff_$$name.log)"; \
+	  test $$status -eq 0 || failed="$$failed $$name"; \
+	done
+endef
 
 signoff: $(LANE)/final.gds $(TOP)/final.gds views-top
 	@if test -n "$(DRY_RUN)"; then echo "signoff: not started in a dry run"; exit 0; fi; \
-	  signoff run signoff/stawell_lane.toml -j $(THREADS) $(SIGNOFF_FLAGS) > build/stawell_lane/signoff.log 2>&1; \
-	  lane=$$?; tail -1 build/stawell_lane/signoff.log; \
-	  signoff run signoff/stawell.toml -j $(THREADS) $(SIGNOFF_FLAGS) > build/stawell/signoff.log 2>&1; \
-	  top=$$?; tail -1 build/stawell/signoff.log; \
-	  $(MAKE) --no-print-directory -k -j2 CHECK_THREADS=1 checks; \
-	  checks=$$?; \
-	  test $$lane -eq 0 -a $$top -eq 0 -a $$checks -eq 0
+	  failed=""; \
+	  $(call signoff_pair,$(SIGNOFF_LANES)); \
+	  $(call signoff_pair,$(SIGNOFF_TOPS)); \
+	  $(MAKE) --no-print-directory -k -j2 CHECK_THREADS=1 checks || failed="$$failed checks"; \
+	  test -z "$$failed" || { echo "signoff: failed:$$failed"; exit 1; }
 
 # The supply taps of the top and the landings of the lane, as [power]
 # tables for the sign-off configurations
@@ -274,8 +298,10 @@ power-sources: $(TOP)/3_grid.odb
 CHECK_DIR     ?= build/checks
 CHECK_THREADS ?= 3
 CHECK_SEED    ?= 1
-LANE_SIGNOFF  := build/signoff/stawell_lane
-TOP_SIGNOFF   := build/signoff/stawell
+CHECK_PERIOD  ?= 8.000
+LANE_SIGNOFF  := build/signoff/stawell_lane_125
+TOP_SIGNOFF   := build/signoff/stawell_125
+TOP_SIGNOFF_115 := build/signoff/stawell
 LANE_FINAL    ?= $(LANE_SIGNOFF)/layout/final.v
 TOP_FINAL     ?= $(TOP_SIGNOFF)/layout/final.v
 WORKLOAD_LOG  ?= $(TOP_SIGNOFF)/bench/run.test=workload.log
@@ -325,7 +351,7 @@ check-ir: $(foreach window,$(IR_WINDOWS),$(CHECK_DIR)/power/$(window)/top/power.
 	python3 scripts/ir_combined.py --top $(TOP_SIGNOFF) --lane $(LANE_SIGNOFF) \
 	  $(foreach window,$(IR_WINDOWS),--window $(window)=$(CHECK_DIR)/power/$(window))
 
-$(CHECK_DIR)/power/%_taps.tcl: signoff/%.toml scripts/power_taps.py
+$(CHECK_DIR)/power/%_taps.tcl: signoff/%_common.toml scripts/power_taps.py
 	@mkdir -p $(dir $@)
 	python3 scripts/power_taps.py $< $@
 
@@ -354,19 +380,29 @@ $(CHECK_DIR)/power/%/top/power.txt: $(CHECK_DIR)/power/%.vcd scripts/ir_window.t
 	$(call ir_window,stawell,stawell_tb/dut,$<,$(dir $@),$$(for lane in $(LANE_NAMES); do \
 	  printf '%s %s ' $$lane $$(awk '$$1 == "cells_w" {print $$2}' $(CHECK_DIR)/power/$*/$$lane/power.txt); done))
 
-# Flat timing across the hierarchy in every mode at both corners
-check-flat: $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(CHECK_DIR)/flat/$(mode)_$(corner)/slack.txt))
-	python3 scripts/flat_summary.py $(CHECK_DIR)/flat --top $(TOP_SIGNOFF)/report.json
+# Flat timing across the hierarchy in every mode at both corners, at the
+# 125 MHz grade in flat/ and at the 115 MHz grade in flat_115/, each held
+# to the top's own sign-off at that grade
+FLAT_RUNS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(1)/$(mode)_$(corner)/slack.txt))
 
-$(CHECK_DIR)/flat/%/slack.txt: scripts/flat_timing.tcl constraints/stawell.sdc $(TOP_FINAL) $(LANE_FINAL)
-	@mkdir -p $(dir $@)
-	@rm -f $@
-	FLAT_MODE=$(patsubst %_$(lastword $(subst _, ,$*)),%,$*) FLAT_CORNER=$(lastword $(subst _, ,$*)) \
-	  FLAT_TOP=$(TOP_SIGNOFF) FLAT_LANE=$(LANE_SIGNOFF) FLAT_OUT=$(dir $@) \
-	  sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(dir $@)run.log 2>&1 \
-	  || { tail -20 $(dir $@)run.log; exit 1; }
-	@test -s $@ || { tail -20 $(dir $@)run.log; exit 1; }
-	@grep "^FLAT" $(dir $@)run.log
+check-flat: $(call FLAT_RUNS,$(CHECK_DIR)/flat) $(call FLAT_RUNS,$(CHECK_DIR)/flat_115)
+	python3 scripts/flat_summary.py $(CHECK_DIR)/flat --top $(TOP_SIGNOFF)/report.json
+	python3 scripts/flat_summary.py $(CHECK_DIR)/flat_115 --top $(TOP_SIGNOFF_115)/report.json
+
+# $(call flat_rule,FOLDER,GRADE)
+define flat_rule
+$(1)/%/slack.txt: scripts/flat_timing.tcl constraints/stawell.sdc $$(TOP_FINAL) $$(LANE_FINAL)
+	@mkdir -p $$(dir $$@)
+	@rm -f $$@
+	DSP_GRADE=$(2) FLAT_MODE=$$(patsubst %_$$(lastword $$(subst _, ,$$*)),%,$$*) FLAT_CORNER=$$(lastword $$(subst _, ,$$*)) \
+	  FLAT_TOP=$$(TOP_SIGNOFF) FLAT_LANE=$$(LANE_SIGNOFF) FLAT_OUT=$$(dir $$@) \
+	  sta -no_init -no_splash -exit scripts/flat_timing.tcl > $$(dir $$@)run.log 2>&1 \
+	  || { tail -20 $$(dir $$@)run.log; exit 1; }
+	@test -s $$@ || { tail -20 $$(dir $$@)run.log; exit 1; }
+	@grep "^FLAT" $$(dir $$@)run.log
+endef
+$(eval $(call flat_rule,$(CHECK_DIR)/flat,125))
+$(eval $(call flat_rule,$(CHECK_DIR)/flat_115,115))
 
 # Slew at every clock tree pin across the hierarchy, in every mode at every
 # corner

@@ -16,15 +16,37 @@ if {$mode ni {func lanes_off scan_shift mbist}} {
 # Clocks
 # ============================================================================
 
+# Grade
+# The block is built in two speed grades (specification, section 13). Each
+# names its dsp_clk period and setup uncertainty as a pair; the uncertainty
+# is 3% of the period rounded up, never computed. DSP_GRADE (an environment
+# or Tcl variable: sign-off sets it in each mode) picks the pair; synthesis
+# and layout build the 125 MHz grade.
+#                  period  setup
+set grade_table {
+  115             {8.695   0.261}
+  125             {8.000   0.240}
+}
+set grade 125
+if {[info exists ::env(DSP_GRADE)]} {
+  set grade $::env(DSP_GRADE)
+} elseif {[info exists ::DSP_GRADE]} {
+  set grade $::DSP_GRADE
+}
+if {![dict exists $grade_table $grade]} {
+  error "stawell.sdc: unknown grade $grade"
+}
+lassign [dict get $grade_table $grade] grade_period grade_setup
+
 # The tester shifts both clock ports at 20 MHz.
 #                  dsp_clk         hclk
 #                  period  setup   period  setup
-set clock_table {
-  func            {8.695   0.261   20.0    0.6}
-  lanes_off       {8.695   0.261   20.0    0.6}
-  mbist           {8.695   0.261   20.0    0.6}
-  scan_shift      {50.0    1.5     50.0    1.5}
-}
+set clock_table [subst {
+  func            {$grade_period $grade_setup 20.0 0.6}
+  lanes_off       {$grade_period $grade_setup 20.0 0.6}
+  mbist           {$grade_period $grade_setup 20.0 0.6}
+  scan_shift      {50.0 1.5 50.0 1.5}
+}]
 lassign [dict get $clock_table $mode] dsp_period dsp_setup ahb_period ahb_setup
 
 create_clock -name dsp_clk -period $dsp_period [get_ports dsp_clk]

@@ -16,12 +16,34 @@ if {$mode ni {func scan_shift mbist}} {
 # Clock
 # ============================================================================
 
-#                  period  setup uncertainty
-set clock_table {
-  func            {8.695   0.261}
-  mbist           {8.695   0.261}
-  scan_shift      {50.0    1.5  }
+# Grade
+# The block is built in two speed grades (specification, section 13). Each
+# names its dsp_clk period and setup uncertainty as a pair; the uncertainty
+# is 3% of the period rounded up, never computed. DSP_GRADE (an environment
+# or Tcl variable: sign-off sets it in each mode) picks the pair; synthesis
+# and layout build the 125 MHz grade.
+#                  period  setup
+set grade_table {
+  115             {8.695   0.261}
+  125             {8.000   0.240}
 }
+set grade 125
+if {[info exists ::env(DSP_GRADE)]} {
+  set grade $::env(DSP_GRADE)
+} elseif {[info exists ::DSP_GRADE]} {
+  set grade $::DSP_GRADE
+}
+if {![dict exists $grade_table $grade]} {
+  error "stawell_lane.sdc: unknown grade $grade"
+}
+lassign [dict get $grade_table $grade] grade_period grade_setup
+
+#                  period  setup uncertainty
+set clock_table [subst {
+  func            {$grade_period $grade_setup}
+  mbist           {$grade_period $grade_setup}
+  scan_shift      {50.0 1.5}
+}]
 set period       [lindex [dict get $clock_table $mode] 0]
 set setup_margin [lindex [dict get $clock_table $mode] 1]
 

@@ -918,6 +918,12 @@ a threshold of its own to drop weak detections. The change is made as a
 functional ECO on the routed top of release 1.2. The lanes are not
 changed, and their GDS and views are reused as they are.
 
+From release 2.0 on, the level is ordinary RTL (``rtl/top/peak_level.sv``)
+and is synthesized and laid out with the rest of the top. The ECO flow
+below is release 1.3's. Its patches, scripts and sign-off configuration
+are no longer in the head, and ``make signoff`` in a checkout of release
+1.3's commit rebuilds that release.
+
 12.1 Logic
 ~~~~~~~~~~
 
@@ -1044,3 +1050,135 @@ which removes the saturation. The unit testbench fails on that change (11
 of its 340 values), but sign-off counts only the block's testbench, and
 no proof shows that the block's inputs cannot drive the metric to
 ``2^32``.
+
+13. Speed grades
+----------------
+
+Release 2.0 is the block at two speed grades. The 125 MHz grade serves a
+hub whose processing clock runs at 125 MHz, so the 9,000-cycle burst
+interval takes 72.0 us instead of 78.3 us (13,889 bursts a second against
+12,778). Function, ports, modes, memories, partitions, outline, pin order
+and pin positions are those of release 1.3, so a chip floorplanned with
+release 1.3's abstract takes release 2.0 in its place. One layout of each
+level is built at 8.000 ns and signed off at both grades.
+
+13.1 Clocks
+~~~~~~~~~~~
+
+The grades differ in ``dsp_clk`` alone, as the table below gives. The
+setup uncertainty is 3% of the period, rounded up to the picosecond, and
+the constraints take each grade's period and uncertainty as a pair, since
+3% of 8.695 ns (0.26085 ns) lies under the 0.261 ns that the 115 MHz grade
+requires. ``hclk`` stays at 50 MHz, scan shift at 20 MHz and the hold
+uncertainty at 50 ps in both grades.
+
+.. table:: dsp_clk by grade
+
+   ======== ========== ============ ======================= ==================
+   grade    period     setup unc.   burst interval          bursts a second
+   ======== ========== ============ ======================= ==================
+   115 MHz  8.695 ns   0.261 ns     9,000 cycles, 78.3 us   12,778
+   125 MHz  8.000 ns   0.240 ns     9,000 cycles, 72.0 us   13,889
+   ======== ========== ============ ======================= ==================
+
+The constraints of each level read the grade from ``DSP_GRADE`` (115 or
+125). Synthesis and layout build the 125 MHz grade. The sign-off
+configurations ``stawell_lane`` and ``stawell`` set 115 in every mode and
+``stawell_lane_125`` and ``stawell_125`` set 125. Each grade has its own
+design file whose clock period is passed to the testbench, so the power
+workload runs ``dsp_clk`` at the period of the constraints it is judged
+with, and the top of each grade takes the lanes' power from the lane's
+sign-off at the same grade.
+
+13.2 Budgets at 8.000 ns
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every path in one ``dsp_clk`` cycle loses 0.674 ns of slack at 125 MHz
+(0.695 ns of period less 0.021 ns of uncertainty). The port budgets stay
+in nanoseconds, as the neighbours give them, so the time left inside the
+block shrinks as below. Test pins keep 20% of their clock.
+
+.. table:: Port budgets at 125 MHz
+
+   ============================= ========= =========== ===================== ==========
+   ports                         clock     external    derivation            internal
+   ============================= ========= =========== ===================== ==========
+   ``s_axis_*`` inputs           dsp_clk   3.5 ns      8.000 - 3.5 - 0.240   4.26 ns
+   ``m_est_*`` outputs           dsp_clk   3.5 ns      8.000 - 3.5 - 0.240   4.26 ns
+   ``ahb_*`` and ``irq``         hclk      9 ns        20 - 9 - 0.6          10.4 ns
+   ``test_mode``, ``scan_*``     dsp_clk   1.6 ns      20% of 8.000          6.16 ns
+   ============================= ========= =========== ===================== ==========
+
+The SRAM read path keeps 0.83 ns for skew, wire and the flop's setup, as
+the table below shows.
+
+.. table:: SRAM read path at 125 MHz
+
+   ================================ ===========
+   item                             ns
+   ================================ ===========
+   period                           8.000
+   setup uncertainty                -0.240
+   clock to ``A_DOUT`` with 5% OCV  -6.93
+   left for skew, wire and setup    0.83
+   ================================ ===========
+
+The SRAM clock advance of section 5.3 moves slack from the SRAM inputs to
+the read path. The inputs had at least 1.35 ns of setup before the advance
+of 0.5 to 0.75 ns at the slow corner, and lose 0.674 ns at 125 MHz, so
+about +0.18 to -0.07 ns remain. The advance is therefore not increased.
+Both SRAM paths are budgeted together, and a shortfall on the read path is
+closed at the ``A_DOUT`` flops, which stand at the pins.
+
+The template broadcast keeps its four stages and its latency of four
+cycles in every lane (section 9.3), and the capture read-out and peak
+records keep their spine stages. Their hops of about 1 to 1.4 mm lose
+0.674 ns each. The lane's worst path had +0.931 ns at 115 MHz, about
++0.26 ns at 125 MHz.
+
+13.3 Clamp enable
+~~~~~~~~~~~~~~~~~
+
+The worst top path of release 1.3 runs from ``LANE_ISO`` through a clamp
+of lane 0 to its port register (+0.439 ns at 115 MHz, about -0.235 ns at
+125 MHz). In that layout the register sat near the west edge with the
+control registers, and the 172 clamp enables hung on one net that repair
+had strung with small buffers along the strip, 5.4 ns from the register
+to the farthest clamp. The fix is in the layout, not the RTL. The single
+``LANE_ISO`` register and its isolation gate stand at the middle of the
+spine, and a buffered tree balanced to the four lanes drives the clamps.
+A driver at the centre feeds one driver each way along the spine, midway
+between that side's two lanes, each of which feeds a driver at the centre
+of each lane's clamps, with repeaters at the 800 um spacing of section
+8.4. The lane drivers feed the clamps through leaf buffers of at
+most eight loads. The tree's cells and nets are kept out of timing and
+design repair. The register stays one flop, so the ``lanes_off`` case
+analysis and the UPF's isolation signal are unchanged.
+
+13.4 RTL
+~~~~~~~~
+
+Release 2.0's RTL is release 1.3's with the peak level merged, and no
+other change is planned. A later RTL change for timing must follow a
+report's path, and is listed here with the report, path, mode and corner
+that call for it, and in the run record. No change may alter what the
+ports show beyond what the interface specification leaves free, since the
+reference model belongs to the locked testbench.
+
+13.5 Power and checks
+~~~~~~~~~~~~~~~~~~~~~
+
+Dynamic power scales with the clock. The heavy window's 104.5 mW at
+115 MHz becomes about 114 mW at 125 MHz, and the IR drop at 1.25 times
+that load is estimated at about 0.72% on the worst rail, inside the 2%
+budget and the 1.0% / 0.6% split of section 6. Power and IR are analysed
+at 125 MHz, the binding grade.
+
+``make signoff`` builds both levels from a clean checkout, runs the four
+sign-offs, and runs every own check on the final netlists and GDS. The
+checks that depend on the clock (clock tree slew, combined IR, the
+netlist simulations) run at 125 MHz, and flat timing runs at both grades,
+each against the top's sign-off at that grade. The top abstract's pins are
+compared with a table of release 1.3's, generated from its LEF. The
+hand-off set gives one GDS, LEF, netlist and SPEF, Liberty per corner and
+mode, and the SDC of each grade.

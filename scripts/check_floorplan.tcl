@@ -398,9 +398,9 @@ if {$level eq "stawell"} {
 
   # Six taps per rail, each on a TopMetal2 trunk of its own supply
   foreach net {VDD VDD_SW VSS} {
-    set taps [source_points signoff/stawell.toml $net TopMetal2]
+    set taps [source_points signoff/stawell_common.toml $net TopMetal2]
     if {[llength $taps] != $tap_count} {
-      fault "$net has [llength $taps] taps on TopMetal2 in signoff/stawell.toml, not $tap_count"
+      fault "$net has [llength $taps] taps on TopMetal2 in signoff/stawell_common.toml, not $tap_count"
     }
     foreach tap $taps {
       lassign $tap x y
@@ -420,7 +420,7 @@ if {$level eq "stawell"} {
   # The lane's own sources are exactly the landings of the trunks on every
   # lane, in the lane's coordinates.
   foreach {top_net lane_net} {VDD_SW VDD VSS VSS} {
-    set expected [lsort [lmap point [source_points signoff/stawell_lane.toml $lane_net TopMetal1] {
+    set expected [lsort [lmap point [source_points signoff/stawell_lane_common.toml $lane_net TopMetal1] {
       format "%.2f %.2f" {*}$point
     }]]
     foreach {name box} $lane_boxes {

@@ -1,257 +1,46 @@
 # ============================================================================
-# stawell.toml : sign-off configuration of the top level
+# stawell.toml : sign-off configuration of the top level, 115 MHz grade
 # ============================================================================
 
-include = "signoff/stawell.limits.toml"
+include = ["signoff/stawell.limits.toml", "signoff/stawell_common.toml"]
 design  = "designs/stawell.json"
-
-[files]
-synth = "build/stawell/synth.v"
-def   = "build/stawell/final.def"
-gds   = "build/stawell/final.gds"
-
-# ============================================================================
-# Macros
-# ============================================================================
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
-
-[[macro]]
-name = "stawell_lane"
-lef  = "build/stawell_lane/stawell_lane.lef"
-gds  = "build/stawell_lane/final.gds"
-lib  = { slow = "build/stawell_lane/stawell_lane_slow.lib", typical = "build/stawell_lane/stawell_lane_typ.lib", fast = "build/stawell_lane/stawell_lane_fast.lib" }
 
 # ============================================================================
 # Modes
 # ============================================================================
 
+# Every mode reads the constraints of the 115 MHz grade; scan shift keeps
+# its 20 MHz clocks in both grades.
+
 [[mode]]
 name = "func"
 sdc  = ["constraints/stawell.sdc"]
+vars = { DSP_GRADE = "115" }
 
 [[mode]]
 name = "lanes_off"
 sdc  = ["constraints/stawell.sdc"]
+vars = { DSP_GRADE = "115" }
 
 [[mode]]
 name = "scan_shift"
 sdc  = ["constraints/stawell.sdc"]
+vars = { DSP_GRADE = "115" }
 
 [[mode]]
 name = "mbist"
 sdc  = ["constraints/stawell.sdc"]
+vars = { DSP_GRADE = "115" }
 
 # ============================================================================
-# Scan
+# Lane partition
 # ============================================================================
 
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops are swapped in and stitched by location after the first placement"
-
-# ============================================================================
-# Scan lockup latch
-# ============================================================================
-
-[[allow]]
-what   = "latch"
-names  = ["scan_lockup_0"]
-reason = "chain 0 runs from the hclk flops into the dsp_clk flops through a lockup latch that holds the last hclk bit for half a shift cycle"
-
-# ============================================================================
-# Unread inputs
-# ============================================================================
-
-[[allow]]
-what   = "unread_input"
-names  = ["ahb_hburst[0]", "ahb_hburst[1]", "ahb_hburst[2]", "ahb_hprot[0]", "ahb_hprot[1]", "ahb_hprot[2]", "ahb_hprot[3]"]
-reason = "the AHB-Lite slave takes every transfer as a single access and grants every protection level, so burst type and protection are not used, as the interface specification's port table states"
-
-[[allow]]
-what   = "unread_input"
-names  = ["ahb_htrans[0]"]
-reason = "NONSEQ and SEQ transfers are served alike, and IDLE and BUSY both get a zero-wait OKAY, so only bit 1 of the transfer type is read (interface specification, Registers)"
-
-[[allow]]
-what   = "unread_input"
-names  = ["s_axis_tlast"]
-reason = "a window is always 512 beats and every beat inside it is a sample whatever tlast holds, so the capture counts beats and never reads tlast (interface specification, Sample stream)"
-
-# ============================================================================
-# Crossings
-# ============================================================================
-
-[[crossing]]
-scheme = "reset"
-from   = ["dsp_rst_n", "hresetn"]
-modes  = ["func", "lanes_off"]
-reason = "each reset asserts at once and is released through a two-flop synchronizer of its own clock"
-
-[[crossing]]
-scheme = "other"
-from   = ["dsp_rst_n", "hresetn"]
-modes  = ["scan_shift", "mbist"]
-reason = "in test mode the pins reset the flops directly, past the synchronizers, and the tester releases them between clock edges"
-
-[[crossing]]
-scheme = "static"
-from   = ["test_mode"]
-reason = "test_mode is held for a whole test and is low throughout functional use"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_ahb.req_hclk", "u_ahb.ack_dsp", "u_regs.irq_dsp"]
-reason = "the AHB request and its acknowledge are four-phase levels, and the interrupt a level, each through two flops"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_ahb.held_addr", "u_ahb.held_write", "u_ahb.held_wdata"]
-reason = "the request's address and data are held in hclk until the synchronized acknowledge returns"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_ahb.rsp_error_held", "u_ahb.rsp_rdata_held"]
-reason = "the response is held in dsp_clk while the synchronized request stays high"
-
-# ============================================================================
-# Decks
-# ============================================================================
-
-# The extra rules run on one core over the whole strip and took over half
-# an hour on their first deck alone; they are left out, as at a release of
-# a block this size.
-[decks]
-extra_rules = false
-
-# ============================================================================
-# Power
-# ============================================================================
-
-# Six taps per rail on TopMetal2, evenly along the strip, on the trunk of
-# each rail nearest the middle of its height
-[power]
-# Power and drop are taken over the heaviest load: all lanes in the first
-# stage of an inverse pass while a window arrives (bench workload run).
-from_ns = "power_heavy_start_ns"
-to_ns   = "power_heavy_end_ns"
-# The sources below are generated by make power-sources from the top's grid.
-sources.VDD     = [["TopMetal2", 453.00, 475.18], ["TopMetal2", 1360.00, 475.18], ["TopMetal2", 2267.00, 475.18], ["TopMetal2", 3173.00, 475.18], ["TopMetal2", 4080.00, 475.18], ["TopMetal2", 4987.00, 475.18]]
-sources.VDD_SW  = [["TopMetal2", 453.00, 550.18], ["TopMetal2", 1360.00, 550.18], ["TopMetal2", 2267.00, 550.18], ["TopMetal2", 3173.00, 550.18], ["TopMetal2", 4080.00, 550.18], ["TopMetal2", 4987.00, 550.18]]
-sources.VSS     = [["TopMetal2", 453.00, 512.68], ["TopMetal2", 1360.00, 512.68], ["TopMetal2", 2267.00, 512.68], ["TopMetal2", 3173.00, 512.68], ["TopMetal2", 4080.00, 512.68], ["TopMetal2", 4987.00, 512.68]]
-
-# ============================================================================
-# Faults
-# ============================================================================
-
-# The own checks each run once on a copy with one defect planted. Netlists
-# are written again from the routed DEF, because a copy of the project
-# carries no sign-off run folder.
-
-# VDD tap missing
-[[fault]]
-name    = "vdd_tap_missing"
-build   = "python3 tests/faults/layout_edit.py drop-tap signoff/stawell.toml VDD 2"
-command = "LEVEL=stawell CHECK_STAGE=floorplan CHECK_DEF=build/stawell/3_grid.def LANE_VIEWS=build/stawell_lane openroad -no_init -exit scripts/check_floorplan.tcl"
-says    = "VDD has 5 taps on TopMetal2"
-
-# Scan enable open at one flop
-[[fault]]
-name    = "top_scan_enable_open"
-build   = "sh tests/faults/netlists.sh stawell_lane stawell && python3 tests/faults/netlist_edit.py build/faults/stawell.v tie 'u_table.g_entry[4].entry_expired$_DFFE_PP0P_' SCE 0"
-command = "sh tests/faults/netlists.sh stawell_lane stawell && make --no-print-directory sim-scan-top CHECK_DIR=build/faults/checks LANE_FINAL=build/faults/stawell_lane.v TOP_FINAL=build/faults/stawell.v"
-says    = "SCAN FAIL"
-
-# Broadcast stage missing
-[[fault]]
-name    = "template_stage_missing"
-build   = "sh tests/faults/netlists.sh stawell_lane stawell && python3 tests/faults/netlist_edit.py build/faults/stawell.v skip-stage u_lane3 'tpl_data[5]'"
-command = "sh tests/faults/netlists.sh stawell_lane stawell && make --no-print-directory check-template LANE_FINAL=build/faults/stawell_lane.v TOP_FINAL=build/faults/stawell.v"
-says    = "u_lane3: paths from the memories to tpl_data pass [2, 3] flops"
-
-# Clamp removed
-[[fault]]
-name    = "clamp_removed"
-build   = "sh tests/faults/netlists.sh stawell_lane stawell && python3 tests/faults/netlist_edit.py build/faults/stawell.v unclamp 'u_port1.u_clamp.g_bit[36].u_and'"
-command = "sh tests/faults/netlists.sh stawell_lane stawell && make --no-print-directory check-isolation LANE_FINAL=build/faults/stawell_lane.v TOP_FINAL=build/faults/stawell.v"
-says    = "u_lane1: 42 clamps, bits [36] missing"
-
-# BIST fail flag stuck
-[[fault]]
-name    = "bist_fail_stuck"
-build   = "sh tests/faults/netlists.sh stawell_lane stawell && python3 tests/faults/netlist_edit.py build/faults/stawell_lane.v stuck 'bist_fail[0]' 0"
-command = "sh tests/faults/netlists.sh stawell_lane stawell && make --no-print-directory check-mbist CHECK_DIR=build/faults/checks LANE_FINAL=build/faults/stawell_lane.v TOP_FINAL=build/faults/stawell.v"
-says    = "expected fail bits"
-
-# Control output without reset
-# The simulator reports an unknown port as ERROR, which the recipe's summary
-# leaves out, so the command prints the first such lines itself.
-[[fault]]
-name    = "hresp_without_reset"
-patch   = "tests/faults/hresp_without_reset.patch"
-command = "make --no-print-directory sim-xcheck SIM_DIR=build/faults/bench || { grep -m 2 '^ERROR' build/faults/bench/logs/xcheck.log; false; }"
-says    = "ahb_hresp x"
-
-# Lane output unclamped
-[[fault]]
-name    = "peak_valid_unclamped"
-build   = "sh tests/faults/netlists.sh stawell_lane stawell && python3 tests/faults/netlist_edit.py build/faults/stawell.v unclamp 'u_port2.u_clamp.g_bit[1].u_and'"
-command = "sh tests/faults/netlists.sh stawell_lane stawell && make --no-print-directory check-power-cycle CHECK_DIR=build/faults/checks LANE_FINAL=build/faults/stawell_lane.v TOP_FINAL=build/faults/stawell.v"
-says    = "POWER FAIL: unknown values reached the top"
-
-# Isolation sense inverted in the power intent
-[[fault]]
-name    = "isolation_sense_low"
-build   = "sh tests/faults/netlists.sh stawell_lane stawell && sed -i 's/-isolation_sense high/-isolation_sense low/' constraints/stawell.upf"
-command = "sh tests/faults/netlists.sh stawell_lane stawell && make --no-print-directory check-upf CHECK_DIR=build/faults/checks LANE_FINAL=build/faults/stawell_lane.v TOP_FINAL=build/faults/stawell.v"
-needs   = ["build/stawell/9_eco.odb"]
-says    = "isolation off as read"
-
-# Broken via on a broadcast wire
-# Flat timing reads the netlists and parasitics of the sign-off folders, so
-# the command makes them from the routed DEF and the flow's own slow
-# extraction, and times the functional mode at the slow corner alone. The
-# open via is a resistance 100,000 times that of the net's wires; on run
-# 17's layout 100 times left the path 0.4 ns inside the period.
-[[fault]]
-name    = "template_via_broken"
-build   = "python3 tests/faults/layout_edit.py resistance build/stawell/extracted_slow_slow.spef 'u_lane3:tpl_data[23]' 100000"
-command = "sh tests/faults/flat_inputs.sh && make --no-print-directory CHECK_DIR=build/faults/checks TOP_SIGNOFF=build/faults/flat/stawell LANE_SIGNOFF=build/faults/flat/stawell_lane build/faults/checks/flat/func_slow/slack.txt && python3 scripts/flat_summary.py build/faults/checks/flat --modes func --corners slow"
-says    = "FAULT: func slow: setup"
-
-# Resistive clock leaf net
-# The clock check reads the same sign-off folders as flat timing, so the
-# command makes them in the same way and checks the functional mode at the
-# slow corner alone. The leaf net of one dispatch register gets 300 times
-# its resistance. On release 1.1's layout that took all six flops of the
-# leaf past the limit, where 100 times left two of them under it, and on
-# run 36's layout it takes eight pins to 1.0 ns.
-[[fault]]
-name    = "clock_leaf_resistive"
-build   = "python3 tests/faults/layout_edit.py resistance build/stawell/extracted_slow_slow.spef 'u_dispatch.best_deadline[17]$_DFFE_PP0P_:CLK' 300"
-command = "sh tests/faults/flat_inputs.sh && make --no-print-directory CHECK_DIR=build/faults/checks TOP_SIGNOFF=build/faults/flat/stawell LANE_SIGNOFF=build/faults/flat/stawell_lane build/faults/checks/clock/func_slow/slew.txt && python3 scripts/clock_summary.py build/faults/checks/clock --modes func --corners slow"
-says    = "pins over the clock path transition limit"
-
-# VDD fed from its west tap alone
-# The IR check is run on the heavy window at the top only. A VDD rail fed
-# from its middle tap alone stays within the limit, so the west end is kept.
-[[fault]]
-name    = "vdd_fed_from_one_end"
-build   = "python3 tests/faults/layout_edit.py drop-tap signoff/stawell.toml VDD 1 2 3 4 5"
-command = "sh tests/faults/ir_top_window.sh heavy && python3 scripts/ir_combined.py --top-window heavy=build/faults/checks/power/heavy/top"
-says    = "FAULT: heavy VDD"
-
-# Antenna diodes taken out of the top's GDS
-# The diodes beside the lanes' pins are the only ones in the block, and the
-# strict deck counts none of the other diffusion on those nets.
-[[fault]]
-name    = "antenna_diodes_removed"
-build   = "python3 tests/faults/gds_edit.py build/stawell/final.gds build/stawell/final.gds sg13g2_antennanp"
-command = "make --no-print-directory CHECK_DIR=build/faults/checks build/faults/checks/antenna/stawell.txt"
-says    = "ANTENNA FAIL stawell"
+# The lanes' views and GDS are those of the one lane layout; the lane's
+# verdict and power are those of its sign-off at the same grade.
+[[macro]]
+name = "stawell_lane"
+lef  = "build/stawell_lane/stawell_lane.lef"
+gds  = "build/stawell_lane/final.gds"
+lib  = { slow = "build/stawell_lane/stawell_lane_slow.lib", typical = "build/stawell_lane/stawell_lane_typ.lib", fast = "build/stawell_lane/stawell_lane_fast.lib" }
+report = "build/signoff/stawell_lane/report.json"

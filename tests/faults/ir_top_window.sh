@@ -8,12 +8,11 @@
 # project carries. The window comes from the lane's sign-off report instead,
 # whose bench is the same workload with the same seed, and the layout from
 # the routed DEF with the flow's own typical extraction. The lanes' own
-# windows are not run, to keep the fault short.
+# windows are not run, to keep the fault short. The window is the 125 MHz
+# grade's, which the own IR check judges.
 #
 # The first argument names the window. A second, NAME=FOLDER, takes the
-# top from FOLDER (the ECO top), with its taps from signoff/NAME.toml;
-# CHECK_BENCH and CHECK_RTL in the environment then name the patched
-# testbench and RTL.
+# top from FOLDER, with its taps from signoff/NAME_common.toml.
 
 set -e
 window=$1
@@ -26,7 +25,7 @@ sh tests/faults/netlists.sh stawell_lane $top
 
 python3 -c '
 import json, sys
-figures = json.load(open("build/signoff/stawell_lane/report.json"))["figures"]
+figures = json.load(open("build/signoff/stawell_lane_125/report.json"))["figures"]
 for edge in ("start", "end"):
     name = f"power_{sys.argv[1]}_{edge}_ns"
     print("FIGURE", name, figures[f"bench_{name}"])
