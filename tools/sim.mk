@@ -108,3 +108,48 @@ sim-level:
 	@grep -q "^LEVEL PASS" $(SIM_DIR)/logs/level.log \
 	    || { grep "LEVEL" $(SIM_DIR)/logs/level.log; echo "level: FAIL"; exit 1; }
 	@grep "^LEVEL PASS" $(SIM_DIR)/logs/level.log
+
+# ============================================================================
+# Upper range of the peak level, full-scale windows at the top
+# ============================================================================
+
+.PHONY: sim-level-range sim-level-range-mutant
+
+LEVEL_RANGE_FILES := tb/stawell_bench_pkg.sv \
+                     tb/sram_model.sv \
+                     tb/RM_IHPSG13_1P_512x64_c2_bm_bist.sv \
+                     tb/RM_IHPSG13_1P_512x32_c2_bm_bist.sv \
+                     tb/stawell_model_pkg.sv \
+                     tb/stawell_stimulus_pkg.sv \
+                     tests/level_range/level_range_tb.sv
+
+LEVEL_RANGE_PATCH   ?= upper_positions
+LEVEL_RANGE_TIMEOUT ?= 300
+
+# $(1) log name, $(2) RTL files
+level_range_run = timeout $(LEVEL_RANGE_TIMEOUT) $(POPPY) --top level_range_tb $(2) $(LEVEL_RANGE_FILES) $(POPPY_CELLS) \
+	+period_ns=$(SIM_PERIOD) > $(SIM_DIR)/logs/$(1).log 2>&1
+
+sim-level-range:
+	@mkdir -p $(SIM_DIR)/logs
+	@$(call level_range_run,level_range,$(RTL_FILES)) \
+	    || { grep -E "LEVEL RANGE|mismatch|rror" $(SIM_DIR)/logs/level_range.log | head -20; echo "level_range: FAIL"; exit 1; }
+	@grep -q "^LEVEL RANGE PASS" $(SIM_DIR)/logs/level_range.log \
+	    || { grep -E "LEVEL RANGE|mismatch" $(SIM_DIR)/logs/level_range.log | head -20; echo "level_range: FAIL"; exit 1; }
+	@grep "^LEVEL RANGE PASS" $(SIM_DIR)/logs/level_range.log
+
+# The bench must fail on the patched copy with an estimate mismatch; a
+# compile error or time-out fails this target too.
+sim-level-range-mutant: tests/level_range/$(LEVEL_RANGE_PATCH).patch
+	@rm -rf $(SIM_DIR)/level_range_mutant && mkdir -p $(SIM_DIR)/level_range_mutant $(SIM_DIR)/logs
+	@cp -r rtl $(SIM_DIR)/level_range_mutant/
+	@patch -s -p1 -d $(SIM_DIR)/level_range_mutant < tests/level_range/$(LEVEL_RANGE_PATCH).patch
+	@$(call level_range_run,level_range_mutant,$(addprefix $(SIM_DIR)/level_range_mutant/,$(RTL_FILES))); \
+	    status=$$?; \
+	    test $$status -ne 124 || { echo "level_range_mutant: timed out"; exit 1; }; \
+	    grep -q "^LEVEL RANGE FAIL" $(SIM_DIR)/logs/level_range_mutant.log \
+	      && grep -q "^mismatch: id" $(SIM_DIR)/logs/level_range_mutant.log \
+	      && test $$status -ne 0 \
+	      || { tail -5 $(SIM_DIR)/logs/level_range_mutant.log; echo "level_range_mutant: FAIL, the bench did not fail on $(LEVEL_RANGE_PATCH)"; exit 1; }
+	@grep -m 1 "^mismatch: id" $(SIM_DIR)/logs/level_range_mutant.log | cut -c1-200
+	@echo "level_range_mutant: pass, the bench fails on $(LEVEL_RANGE_PATCH)"
