@@ -250,7 +250,7 @@ bench-top-125:
 
 # Own simulations that fit in CI; the time-base wrap takes 13 minutes and
 # runs in test-long
-own-tests: sim-model sim-xcheck sim-power-cycle sim-random-start
+own-tests: sim-model sim-xcheck sim-power-cycle sim-random-start sim-level-range sim-level-range-mutant
 
 test-long: sim-wrap
 
@@ -323,7 +323,7 @@ include tools/upf.mk
         check-mbist check-antenna check-equivalence
 
 checks: check-scan check-template check-isolation check-upf check-ir check-flat check-clock check-power-cycle \
-        check-mbist check-antenna check-equivalence
+        check-mbist check-antenna check-equivalence check-pins
 
 # Scan shift through every chain
 check-scan: sim-scan-lane sim-scan-top
@@ -492,3 +492,4 @@ FORCE:
 # ============================================================================
 
 include mk/handoff.mk
+include mk/pins.mk
