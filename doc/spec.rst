@@ -1083,8 +1083,12 @@ uncertainty at 50 ps in both grades.
 
 The constraints of each level read the grade from ``DSP_GRADE`` (115 or
 125). Synthesis and layout build the 125 MHz grade. The sign-off
-configurations ``stawell_lane`` and ``stawell`` set 115 in every mode and
-``stawell_lane_125`` and ``stawell_125`` set 125. Each grade has its own
+configurations ``stawell_lane`` and ``stawell`` include the locked limits
+of the 115 MHz grade and set 115 in every mode. ``stawell_lane_125`` and
+``stawell_125`` include the locked limits of the 125 MHz grade, which are
+those of the 115 MHz grade with ``dsp_clk`` at 8.000 ns and 0.240 ns, and
+set 125. Each level's other settings are shared by its two
+configurations. Each grade has its own
 design file whose clock period is passed to the testbench, so the power
 workload runs ``dsp_clk`` at the period of the constraints it is judged
 with, and the top of each grade takes the lanes' power from the lane's
@@ -1096,7 +1100,8 @@ sign-off at the same grade.
 Every path in one ``dsp_clk`` cycle loses 0.674 ns of slack at 125 MHz
 (0.695 ns of period less 0.021 ns of uncertainty). The port budgets stay
 in nanoseconds, as the neighbours give them, so the time left inside the
-block shrinks as below. Test pins keep 20% of their clock.
+block shrinks as below. The test pins are timed in scan shift alone, on
+the 50 ns shift clock with 20% of it outside, in both grades.
 
 .. table:: Port budgets at 125 MHz
 
@@ -1106,7 +1111,6 @@ block shrinks as below. Test pins keep 20% of their clock.
    ``s_axis_*`` inputs           dsp_clk   3.5 ns      8.000 - 3.5 - 0.240   4.26 ns
    ``m_est_*`` outputs           dsp_clk   3.5 ns      8.000 - 3.5 - 0.240   4.26 ns
    ``ahb_*`` and ``irq``         hclk      9 ns        20 - 9 - 0.6          10.4 ns
-   ``test_mode``, ``scan_*``     dsp_clk   1.6 ns      20% of 8.000          6.16 ns
    ============================= ========= =========== ===================== ==========
 
 The SRAM read path keeps 0.83 ns for skew, wire and the flop's setup, as
@@ -1127,8 +1131,13 @@ The SRAM clock advance of section 5.3 moves slack from the SRAM inputs to
 the read path. The inputs had at least 1.35 ns of setup before the advance
 of 0.5 to 0.75 ns at the slow corner, and lose 0.674 ns at 125 MHz, so
 about +0.18 to -0.07 ns remain. The advance is therefore not increased.
-Both SRAM paths are budgeted together, and a shortfall on the read path is
-closed at the ``A_DOUT`` flops, which stand at the pins.
+Both SRAM paths are budgeted together and reported together, the worst
+setup into every SRAM input pin and out of every ``A_DOUT`` at the slow
+corner in ``func`` and ``mbist``. A shortfall on the read path is closed
+at the ``A_DOUT`` flops, which stand at the pins. A shortfall on an
+input is closed at the register that launches it, by placing it at the
+SRAM's pins, and the advance of that SRAM is not raised to help its read
+path.
 
 The template broadcast keeps its four stages and its latency of four
 cycles in every lane (section 9.3), and the capture read-out and peak
@@ -1153,9 +1162,25 @@ of each lane's clamps, with repeaters at the 800 um spacing of section
 8.4. The lane drivers feed the clamps through leaf buffers of at
 most eight loads. The tree's cells and nets are kept out of timing and
 design repair. The register stays one flop, so the ``lanes_off`` case
-analysis and the UPF's isolation signal are unchanged.
+analysis and the UPF's isolation signal are unchanged. In ``func``
+``LANE_ISO`` is not held by case analysis (the 0 of section 5.2 is its
+functional value), so the paths from it through the clamps to the port
+registers are timed in ``func`` at both grades.
 
-13.4 RTL
+13.4 Pins
+~~~~~~~~~
+
+Release 1.3 placed its pins by interface regions, and the placer put each
+pin where its logic lay, so a new netlist moves them. The top's floorplan
+therefore places every signal pin at its layer, position and size in
+release 1.3's abstract, read from the pin table
+``tests/cases/release_1.3_pins.tsv`` that ``scripts/pin_table.py``
+generated from that abstract. The own check ``make check-pins`` compares
+the new abstract with the same table, pin by pin, and the supply rails by
+layer and shape. A pin may move along its edge only where a report shows
+the need, and the integration notes then list the move.
+
+13.5 RTL
 ~~~~~~~~
 
 Release 2.0's RTL is release 1.3's with the peak level merged, and no
@@ -1165,7 +1190,7 @@ that call for it, and in the run record. No change may alter what the
 ports show beyond what the interface specification leaves free, since the
 reference model belongs to the locked testbench.
 
-13.5 Power and checks
+13.6 Power and checks
 ~~~~~~~~~~~~~~~~~~~~~
 
 Dynamic power scales with the clock. The heavy window's 104.5 mW at

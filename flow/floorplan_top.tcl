@@ -145,37 +145,30 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row
 # Pins
 # ============================================================================
 
-proc port_names {patterns} {
-  set names {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    foreach pattern $patterns {
-      if {[string match $pattern [$bterm getName]]} {
-        lappend names [$bterm getName]
-        break
-      }
-    }
-  }
-  lsort -dictionary $names
+# Every signal pin stands where release 1.3's abstract put it, so that a
+# chip floorplanned with that abstract takes this block in its place. The
+# table gives each pin's layer and shape in um.
+set table [open $pin_table]
+set placed 0
+while {[gets $table line] >= 0} {
+  set fields [split $line "\t"]
+  if {[string match "#*" $line] || [llength $fields] != 7 || [lindex $fields 1] ne "signal"} continue
+  lassign $fields name use layer edge order position rect
+  lassign $rect x0 y0 x1 y1
+  place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+    -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+  incr placed
 }
-
-# The stream enters on the north edge over the west half of the hub, the
-# clock and its reset at the hub's centre, the estimates leave on the south
-# edge under the hub, and AHB and test pins share the west edge beside the
-# spine, since lane 0 closes the rest of that edge.
-set hub_middle [expr {($hub_west + $hub_east) / 2.0}]
-set_io_pin_constraint -group -order -pin_names [port_names $stream_pins] \
-  -region [format "top:%.2f-%.2f" [expr {$hub_west + 100.0}] [expr {$hub_middle - 40.0}]]
-set_io_pin_constraint -group -order -pin_names [port_names $clock_pins] \
-  -region [format "top:%.2f-%.2f" [expr {$hub_middle - 10.0}] [expr {$hub_middle + 10.0}]]
-set_io_pin_constraint -group -order -pin_names [port_names $estimate_pins] \
-  -region [format "bottom:%.2f-%.2f" [expr {$hub_west + 200.0}] [expr {$hub_east - 200.0}]]
-set track_pitch 0.42
-set west_split [expr {$core_y + [llength [port_names $test_pins]] * $pin_spacing * $track_pitch + 2.0}]
-set_io_pin_constraint -group -order -pin_names [port_names $test_pins] \
-  -region [format "left:%.2f-%.2f" $core_y $west_split]
-set_io_pin_constraint -group -order -pin_names [port_names $ahb_pins] \
-  -region [format "left:%.2f-%.2f" [expr {$west_split + 1.0}] [expr {$lane_y - 1.0}]]
-
-place_pins -hor_layers {Metal3 Metal5} -ver_layers Metal4 -min_distance $pin_spacing -min_distance_in_tracks
+close $table
+set signals 0
+foreach port [$block getBTerms] {
+  if {[$port getSigType] ni {POWER GROUND}} {
+    incr signals
+  }
+}
+if {$placed != $signals} {
+  error "floorplan_top: $placed pins placed from $pin_table, $signals signal ports"
+}
+puts "Pins: $placed placed from $pin_table"
 
 write_db $results/1_floorplan.odb

@@ -32,6 +32,9 @@ if {$level eq "stawell"} {
     }
   }
   detailed_placement
+
+  # Clamp enable tree from one LANE_ISO register at the middle of the spine
+  source [file dirname [info script]]/iso_tree.tcl
 }
 
 # Repeaters on the long buses

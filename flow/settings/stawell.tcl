@@ -49,13 +49,8 @@ set hub_columns {
   {u_cap3  west}
 }
 
-# Pins by interface, at least pin_spacing tracks apart
-set pin_spacing       2
-set stream_pins       {s_axis_tdata* s_axis_tvalid s_axis_tready s_axis_tlast s_axis_tuser s_axis_tid*}
-set estimate_pins     {m_est_data* m_est_valid m_est_ready}
-set clock_pins        {dsp_clk dsp_rst_n}
-set ahb_pins          {hclk hresetn ahb_* irq}
-set test_pins         {test_mode scan_en scan_in* scan_out*}
+# Pins at the positions of release 1.3's abstract
+set pin_table         tests/cases/release_1.3_pins.tsv
 
 # ============================================================================
 # Routing layers
@@ -113,6 +108,16 @@ set place_density     0.60
 # Buses across the strip get a repeater at least every repeater_spacing.
 set repeater_cell     sg13g2_buf_4
 set repeater_spacing  800.0
+
+# Clamp enable tree: trunk cells along the spine at most iso_trunk_spacing
+# apart, a driver at each lane's clamps, and leaves of iso_leaf_loads
+set iso_trunk_cell    sg13g2_buf_16
+set iso_lane_cell     sg13g2_buf_8
+set iso_leaf_cell     sg13g2_buf_4
+set iso_leaf_loads    8
+set iso_trunk_spacing 800.0
+set iso_trunk_offset  60.0
+set iso_leaf_offset   15.0
 
 # ============================================================================
 # Clock tree and repair
