@@ -319,11 +319,11 @@ UPF_SIGNAL := iso_en=u_regs.lane_iso&!test_mode
 
 include tools/upf.mk
 
-.PHONY: checks check-scan check-template check-isolation check-upf check-ir check-flat check-clock check-power-cycle \
+.PHONY: checks check-scan check-template check-isolation check-upf check-ir check-flat check-sram check-clock check-power-cycle \
         check-mbist check-antenna check-equivalence
 
 checks: check-scan check-template check-isolation check-upf check-ir check-flat check-clock check-power-cycle \
-        check-mbist check-antenna check-equivalence check-pins
+        check-mbist check-antenna check-equivalence check-pins check-sram
 
 # Scan shift through every chain
 check-scan: sim-scan-lane sim-scan-top
@@ -403,6 +403,22 @@ $(1)/%/slack.txt: scripts/flat_timing.tcl constraints/stawell.sdc $$(TOP_FINAL) 
 endef
 $(eval $(call flat_rule,$(CHECK_DIR)/flat,125))
 $(eval $(call flat_rule,$(CHECK_DIR)/flat_115,115))
+
+# Worst setup into every SRAM's inputs and out of its A_DOUT, and hold
+# into its inputs, flat at the 125 MHz grade
+SRAM_RUNS := func_slow mbist_slow func_fast mbist_fast
+
+check-sram: $(foreach run,$(SRAM_RUNS),$(CHECK_DIR)/sram/$(run).txt)
+	python3 scripts/sram_table.py $^ --table $(CHECK_DIR)/sram/table.rst
+
+$(CHECK_DIR)/sram/%.txt: scripts/sram_paths.tcl constraints/stawell.sdc $(TOP_FINAL) $(LANE_FINAL)
+	@mkdir -p $(dir $@)
+	@rm -f $@
+	DSP_GRADE=125 SRAM_MODE=$(firstword $(subst _, ,$*)) SRAM_CORNER=$(lastword $(subst _, ,$*)) \
+	  FLAT_TOP=$(TOP_SIGNOFF) FLAT_LANE=$(LANE_SIGNOFF) SRAM_OUT=$@ \
+	  sta -no_init -no_splash -exit scripts/sram_paths.tcl > $(CHECK_DIR)/sram/$*.log 2>&1 \
+	  || { rm -f $@; tail -20 $(CHECK_DIR)/sram/$*.log; exit 1; }
+	@grep "^SRAM PATHS" $(CHECK_DIR)/sram/$*.log || { rm -f $@; tail -20 $(CHECK_DIR)/sram/$*.log; exit 1; }
 
 # Slew at every clock tree pin across the hierarchy, in every mode at every
 # corner

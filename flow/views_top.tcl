@@ -76,11 +76,16 @@ if {$mode eq "func" && $corner eq "slow"} {
   write_spef $views/stawell_$corner.spef
 
   # Constraints
-  # One file a mode, written flat, with the port budgets as numbers
-  foreach mode $timing_modes {
-    set ::env(SIGNOFF_MODE) $mode
-    read_sdc -mode $mode constraints/$level.sdc
-    write_sdc -mode $mode -map_hpins $views/stawell_$mode.sdc
+  # One file a mode and grade, written flat, with the port budgets as
+  # numbers. Each read restates every constraint of the mode, so the
+  # models above keep the 125 MHz grade's.
+  foreach grade {125 115} {
+    set ::env(DSP_GRADE) $grade
+    foreach mode $timing_modes {
+      set ::env(SIGNOFF_MODE) $mode
+      read_sdc -mode $mode constraints/$level.sdc
+      write_sdc -mode $mode -map_hpins $views/stawell_${mode}_$grade.sdc
+    }
   }
-  unset ::env(SIGNOFF_MODE)
+  unset ::env(SIGNOFF_MODE) ::env(DSP_GRADE)
 }

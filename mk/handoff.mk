@@ -27,7 +27,7 @@ model_file   = $(HANDOFF)/stawell_$(if $(filter func,$(call model_mode,$(1))),,$
 # netlist, SPEF and constraints.
 HANDOFF_LIBS     := $(foreach model,$(HANDOFF_MODELS),$(call model_file,$(model)))
 HANDOFF_PHYSICAL := $(HANDOFF)/stawell.lef $(HANDOFF)/stawell.v $(HANDOFF)/stawell_slow.spef \
-                    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/stawell_$(mode).sdc)
+                    $(foreach grade,125 115,$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/stawell_$(mode)_$(grade).sdc))
 HANDOFF_VIEWS    := $(HANDOFF)/stawell.gds $(HANDOFF)/stawell.upf $(HANDOFF)/stawell_pins.rst \
                     $(HANDOFF_PHYSICAL) $(HANDOFF_LIBS)
 

@@ -51,9 +51,9 @@ def describe(name, sources):
         mode = match.group(1) or "func"
         return f"timing model, {mode} mode, {match.group(2)} corner", \
             f"{sources['database']} with sign-off parasitics ({match.group(2)})"
-    match = re.fullmatch(r"stawell_(func|lanes_off|scan_shift|mbist)\.sdc", name)
+    match = re.fullmatch(r"stawell_(func|lanes_off|scan_shift|mbist)_(115|125)\.sdc", name)
     if match:
-        return f"constraints, {match.group(1)} mode", sources["database"]
+        return f"constraints, {match.group(1)} mode, {match.group(2)} MHz grade", sources["database"]
     match = re.fullmatch(r"stawell_(slow|typ|fast)\.spef", name)
     if match:
         return f"parasitics, {match.group(1)} extraction", sources["database"]
