@@ -319,7 +319,7 @@ UPF_SIGNAL := iso_en=u_regs.lane_iso&!test_mode
 
 include tools/upf.mk
 
-.PHONY: checks check-scan check-template check-isolation check-upf check-ir check-flat check-sram check-clock check-power-cycle \
+.PHONY: checks path-classes check-scan check-template check-isolation check-upf check-ir check-flat check-sram check-clock check-power-cycle \
         check-mbist check-antenna check-equivalence
 
 checks: check-scan check-template check-isolation check-upf check-ir check-flat check-clock check-power-cycle \
@@ -403,6 +403,27 @@ $(1)/%/slack.txt: scripts/flat_timing.tcl constraints/stawell.sdc $$(TOP_FINAL) 
 endef
 $(eval $(call flat_rule,$(CHECK_DIR)/flat,125))
 $(eval $(call flat_rule,$(CHECK_DIR)/flat_115,115))
+
+# Worst setup path of each class (SRAM read and inputs, clamp enable,
+# spine and read-out hops, ports, the lane's datapath): placed, from the
+# flow's estimate at 125 MHz, and routed, flat with sign-off's parasitics
+# in func and lanes_off at 125 MHz and in func at 115 MHz
+CLASS_RUNS := func_125 lanes_off_125 func_115
+
+path-classes: build/stawell_lane/5_place_classes.txt build/stawell/5_place_classes.txt \
+    $(foreach run,$(CLASS_RUNS),$(CHECK_DIR)/classes/$(run).txt)
+	@for file in $^; do echo "== $$file"; cat $$file; done
+
+build/%/5_place_classes.txt: build/%/5_place.odb flow/classes_placed.tcl flow/path_classes.tcl
+	$(call layout,$*,flow/classes_placed.tcl,build/$*/5_classes.log)
+
+$(CHECK_DIR)/classes/%.txt: scripts/path_classes.tcl flow/path_classes.tcl constraints/stawell.sdc $(TOP_FINAL) $(LANE_FINAL)
+	@mkdir -p $(dir $@)
+	@rm -f $@
+	DSP_GRADE=$(lastword $(subst _, ,$*)) CLASS_MODE=$(patsubst %_$(lastword $(subst _, ,$*)),%,$*) \
+	  FLAT_TOP=$(if $(filter 115,$(lastword $(subst _, ,$*))),$(TOP_SIGNOFF_115),$(TOP_SIGNOFF)) FLAT_LANE=$(LANE_SIGNOFF) \
+	  CLASS_OUT=$@ sta -no_init -no_splash -exit scripts/path_classes.tcl > $(CHECK_DIR)/classes/$*.log 2>&1 \
+	  || { rm -f $@; tail -20 $(CHECK_DIR)/classes/$*.log; exit 1; }
 
 # Worst setup into every SRAM's inputs and out of its A_DOUT, and hold
 # into its inputs, flat at the 125 MHz grade
