@@ -27,7 +27,7 @@ define layout
 	  laypnr -exit $(2) > $(3) 2>&1 || (tail -20 $(3); false)
 endef
 
-# A stage whose database goes to a folder of its own, as the ECO's does
+# A stage whose results go to a folder of its own, as the hand-off views' do
 # $(call layout_in,LEVEL,RESULTS,SCRIPT,LOG)
 define layout_in
 	LEVEL=$(1) RESULTS=$(2) LANE_VIEWS=build/stawell_lane THREADS=$(THREADS) LAYOUT_HOOKS=tools/layout_hooks.tcl \
