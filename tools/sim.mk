@@ -153,3 +153,35 @@ sim-level-range-mutant: tests/level_range/$(LEVEL_RANGE_PATCH).patch
 	      || { tail -5 $(SIM_DIR)/logs/level_range_mutant.log; echo "level_range_mutant: FAIL, the bench did not fail on $(LEVEL_RANGE_PATCH)"; exit 1; }
 	@grep -m 1 "^mismatch: id" $(SIM_DIR)/logs/level_range_mutant.log | cut -c1-200
 	@echo "level_range_mutant: pass, the bench fails on $(LEVEL_RANGE_PATCH)"
+
+# ============================================================================
+# Power and reset sequence delays at both speed grades
+# ============================================================================
+
+.PHONY: sim-power-sequence
+
+SEQUENCE_PERIODS := 8.695 8.000
+SEQUENCE_TIMEOUT ?= 1800
+SEQUENCE_PROBE   ?= tests/power_cycle/sequence_probe.sv
+
+# $(1) dsp_clk period in ns
+define sequence_run
+	@echo "run power_sequence_$(1)"
+	@timeout $(SEQUENCE_TIMEOUT) $(POPPY) --top stawell_tb --top lane_supply --top sequence_probe \
+	    $(RTL_FILES) $(BENCH_FILES) $(POPPY_CELLS) tests/power_cycle/lane_supply.sv \
+	    $(SEQUENCE_PROBE) +test=power_cycle +period_ns=$(1) \
+	    > $(SIM_DIR)/logs/power_sequence_$(1).log 2>&1 \
+	    || { grep -i -E "BENCH|error|SEQUENCE" $(SIM_DIR)/logs/power_sequence_$(1).log | head -20; \
+	         echo "power_sequence_$(1): FAIL"; exit 1; }
+	@grep -q "^BENCH PASS" $(SIM_DIR)/logs/power_sequence_$(1).log \
+	    || { grep "BENCH" $(SIM_DIR)/logs/power_sequence_$(1).log | head -20; echo "power_sequence_$(1): FAIL"; exit 1; }
+	@grep -q "^INTERVAL" $(SIM_DIR)/logs/power_sequence_$(1).log \
+	    || { echo "power_sequence_$(1): FAIL, the probe printed no interval"; exit 1; }
+	@grep -E "^(SEQUENCE|INTERVAL)" $(SIM_DIR)/logs/power_sequence_$(1).log
+	@echo "power_sequence_$(1): pass"
+
+endef
+
+sim-power-sequence:
+	@mkdir -p $(SIM_DIR)/logs
+	$(foreach period,$(SEQUENCE_PERIODS),$(call sequence_run,$(period)))
