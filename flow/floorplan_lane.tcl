@@ -41,12 +41,12 @@ set macro_height [expr {double([$macro getHeight]) / $dbu}]
 
 # Two SRAMs stand side by side on the north edge, their halos touching, so
 # they set the core width. Each SRAM with its halo takes the same area of
-# the core wherever it stands against the core's edges, and the height
-# follows from the utilization over what is left.
+# the core wherever it stands against the core's edges, and the height is
+# a fixed number of rows, the utilization following from it.
 set core_width  [expr {ceil((2.0 * ($macro_width + $macro_halo)) / $site_width) * $site_width}]
 set macro_block [expr {3.0 * ($macro_width + $macro_halo) * ($macro_height + $macro_halo)}]
-set core_height [expr {($cell_area / $core_utilization + $macro_block) / $core_width}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+set core_height [expr {$core_rows * $row_height}]
+set utilization [expr {$cell_area / ($core_width * $core_height - $macro_block)}]
 
 # The core starts on the site and row grid, which the tracks share.
 set core_x [expr {ceil($core_margin / $site_width) * $site_width}]
@@ -57,8 +57,8 @@ if {$die_height > $die_height_max} {
   error "floorplan_lane: die height $die_height exceeds $die_height_max um"
 }
 
-puts [format "Floorplan: cell area %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-  $cell_area $core_width $core_height $die_width $die_height]
+puts [format "Floorplan: cell area %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, utilization %.1f%%" \
+  $cell_area $core_width $core_height $die_width $die_height [expr {100.0 * $utilization}]]
 
 initialize_floorplan -site CoreSite \
   -die_area  [list 0 0 $die_width $die_height] \

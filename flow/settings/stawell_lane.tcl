@@ -9,6 +9,11 @@
 set core_utilization  0.52
 set core_margin       3.36
 set die_height_max    950.0
+
+# The outline stays release 1.3's (190 rows), so that the top and its
+# abstract are unchanged. Sized from the 125 MHz netlist at 52%, the core
+# was rounded up to 191 rows; in 190 it starts at 52.0%.
+set core_rows         190
 set macro_halo        10.0
 set macro_master      RM_IHPSG13_1P_512x32_c2_bm_bist
 
