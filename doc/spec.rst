@@ -1180,15 +1180,33 @@ the new abstract with the same table, pin by pin, and the supply rails by
 layer and shape. A pin may move along its edge only where a report shows
 the need, and the integration notes then list the move.
 
+The lane's outline is release 1.3's as well. Its floorplan takes a fixed
+190 rows instead of sizing the core from the cell area, which for the
+125 MHz netlist rounds up to 191 rows (run 49: 627,520 um2 against the
+624,300 um2 limit). In 190 rows the lane starts at 52.0% utilization.
+
 13.5 RTL
 ~~~~~~~~
 
-Release 2.0's RTL is release 1.3's with the peak level merged, and no
-other change is planned. A later RTL change for timing must follow a
-report's path, and is listed here with the report, path, mode and corner
-that call for it, and in the run record. No change may alter what the
-ports show beyond what the interface specification leaves free, since the
-reference model belongs to the locked testbench.
+Release 2.0's RTL is release 1.3's with the peak level merged and the one
+change for timing below. An RTL change for timing must follow a report's
+path, and is listed here with the report, path, mode and corner that call
+for it, and in the run record. No change may alter what the ports show
+beyond what the interface specification leaves free, since the reference
+model belongs to the locked testbench.
+
+.. table:: RTL changes for timing
+
+   ====================== =============================================== ==================================================
+   report                 path, mode and corner                           change
+   ====================== =============================================== ==================================================
+   sign-off ``slack`` of  ``u_ahb.req_addr[2]`` to                        ``tpl_bcast`` holds the access's template and
+   ``stawell_125``, run   ``u_port3.spine_tpl_data[19]``, ``func``,       half (``tpl_sel``, ``tpl_half``) in registers of
+   50 (-0.163 ns; the     slow corner: the request register near the     its own from ``tpl_req``, so the word multiplexer's
+   flow read -0.247 ns)   west edge selects the template word that is     select comes from beside it. The request stays
+                          broadcast to the spine register of lane 3,      unchanged until its acknowledge, so the word
+                          4.1 mm and a 3:1 multiplexer in one cycle       read back is the same.
+   ====================== =============================================== ==================================================
 
 13.6 Power and checks
 ~~~~~~~~~~~~~~~~~~~~~

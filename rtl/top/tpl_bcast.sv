@@ -151,8 +151,26 @@ module tpl_bcast
   // Memory BIST reads these registers too
   assign tpl_dout_q = hub_q;
 
-  assign view_sel  = access_delay[1] ? tpl_sel : cand_q;
-  assign view_half = access_delay[1] ? tpl_half : half_q;
+  // Access select
+  // The access's template and half come from the request registers at the
+  // west end of the strip, too far from the word multiplexer for the
+  // broadcast's cycle at 125 MHz. They are held here from the request,
+  // which stays unchanged until its acknowledge.
+  logic [1:0] access_sel;
+  logic       access_half;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      access_sel  <= '0;
+      access_half <= 1'b0;
+    end else if (tpl_req) begin
+      access_sel  <= tpl_sel;
+      access_half <= tpl_half;
+    end
+  end
+
+  assign view_sel  = access_delay[1] ? access_sel : cand_q;
+  assign view_half = access_delay[1] ? access_half : half_q;
 
   always_comb begin
     case (view_sel)
