@@ -212,8 +212,8 @@ equivalence-top: $(TOP)/synth.v
 	$(call equivalence,stawell,$(WORK)/equivalence_top,$(TOP)/synth.v,$(TOP_RTL),stawell_lane,$(TOP)/stages)
 
 early: $(LANE)/4_gplace.def $(LANE)/stawell_lane.lef $(TOP)/synth.v
-	signoff run signoff/stawell_lane_125.toml --early $(LANE)/4_gplace.def
-	signoff run signoff/stawell_125.toml --early $(TOP)/synth.v
+	signoff run signoff/stawell_lane_125.toml --early $(LANE)/4_gplace.def --out build/signoff/early_stawell_lane_125
+	signoff run signoff/stawell_125.toml --early $(TOP)/synth.v --out build/signoff/early_stawell_125
 
 # Both levels' floorplans with their grids, and their placements
 floorplan-check: $(LANE)/5_place.odb $(TOP)/5_place.odb
