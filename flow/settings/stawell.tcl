@@ -52,6 +52,13 @@ set hub_columns {
 # Pins at the positions of release 1.3's abstract
 set pin_table         tests/cases/release_1.3_pins.tsv
 
+# Pins by interface, which the floorplan check holds to their edges
+set stream_pins       {s_axis_tdata* s_axis_tvalid s_axis_tready s_axis_tlast s_axis_tuser s_axis_tid*}
+set estimate_pins     {m_est_data* m_est_valid m_est_ready}
+set clock_pins        {dsp_clk dsp_rst_n}
+set ahb_pins          {hclk hresetn ahb_* irq}
+set test_pins         {test_mode scan_en scan_in* scan_out*}
+
 # ============================================================================
 # Routing layers
 # ============================================================================
