@@ -7,10 +7,10 @@ PINS_TABLE := tests/cases/release_1.3_pins.tsv
 
 .PHONY: check-pins pin-table
 
-# The abstract is an order-only prerequisite, so that the check never starts
-# a layout run on an abstract that is already there. It checks the abstract
-# as found, and views-top renews it.
-check-pins: scripts/pin_table.py $(PINS_TABLE) | $(PINS_LEF)
+# The abstract is read as found and never rebuilt here, so that a copy
+# with a planted fault is checked as it stands; views-top writes it.
+check-pins: scripts/pin_table.py $(PINS_TABLE)
+	@test -s $(PINS_LEF) || { echo "PINS FAIL: no abstract $(PINS_LEF)"; exit 1; }
 	python3 scripts/pin_table.py compare $(PINS_TABLE) $(PINS_LEF)
 
 # Release 1.3's abstract is not in the checkout, so its path has no default.
