@@ -43,15 +43,33 @@ stawell_lane,bench_power_heavy_end_ns,673853
 stawell_lane,bench_power_heavy_start_ns,669588
 stawell_lane,bench_power_load_end_ns,919313
 stawell_lane,bench_power_load_start_ns,915050
-stawell_lane,cell_area_um2,201643
+stawell_lane,cell_area_um2,202460
 stawell_lane,core_area_um2,438736
 stawell_lane,die_area_um2,624270
 stawell_lane,excepted_endpoints,0
 stawell_lane,exceptions,2
-stawell_lane,hold_slack_ns,0.040841
+stawell_lane,hold_slack_ns,0.043654
 stawell_lane,period_ns,8.695
-stawell_lane,power_mw,19.1801
-stawell_lane,setup_slack_ns,0.931438
-stawell_lane,synth_cells,14067
+stawell_lane,power_mw,19.3439
+stawell_lane,setup_slack_ns,1.42856
+stawell_lane,synth_cells,14151
 stawell_lane,timed_endpoints,7077
-stawell_lane,wire_length_um,659895
+stawell_lane,wire_length_um,656013
+stawell_lane_125,bench_burst_interval_cycles,8350
+stawell_lane_125,bench_lane_cycles,33234
+stawell_lane_125,bench_power_heavy_end_ns,620293
+stawell_lane_125,bench_power_heavy_start_ns,616308
+stawell_lane_125,bench_power_load_end_ns,846213
+stawell_lane_125,bench_power_load_start_ns,842228
+stawell_lane_125,cell_area_um2,202460
+stawell_lane_125,core_area_um2,438736
+stawell_lane_125,die_area_um2,624270
+stawell_lane_125,excepted_endpoints,0
+stawell_lane_125,exceptions,2
+stawell_lane_125,hold_slack_ns,0.043654
+stawell_lane_125,period_ns,8
+stawell_lane_125,power_mw,21.0409
+stawell_lane_125,setup_slack_ns,0.754558
+stawell_lane_125,synth_cells,14151
+stawell_lane_125,timed_endpoints,7077
+stawell_lane_125,wire_length_um,656013
