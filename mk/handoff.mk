@@ -2,12 +2,14 @@
 # handoff.mk : hand-off set of the top and its model check
 # ============================================================================
 
-# The set is built from the routed top. Session logs
-# and the model check stay out of the hand-off folder.
+# The set is built from the routed top, with the parasitics of its
+# 125 MHz sign-off, at which the models are checked. Session logs and the
+# model check stay out of the hand-off folder.
 HANDOFF              := build/handoff
 HANDOFF_TOP          := $(TOP)
-HANDOFF_SIGNOFF      := build/signoff/stawell
-HANDOFF_LANE_SIGNOFF := build/signoff/stawell_lane
+HANDOFF_SIGNOFF      := build/signoff/stawell_125
+HANDOFF_LANE_SIGNOFF := build/signoff/stawell_lane_125
+HANDOFF_SIGNOFF_115  := build/signoff/stawell build/signoff/stawell_lane
 HANDOFF_CHECK        := $(or $(CHECK_DIR),build/checks)/views
 
 # Timing models, MODE_CORNER, one session each
@@ -36,6 +38,7 @@ HANDOFF_VIEWS    := $(HANDOFF)/stawell.gds $(HANDOFF)/stawell.upf $(HANDOFF)/sta
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_CHECK)/check.log scripts/handoff_manifest.py
 	python3 scripts/handoff_manifest.py $(HANDOFF) \
 	  --signoff $(HANDOFF_SIGNOFF)/report.json --signoff $(HANDOFF_LANE_SIGNOFF)/report.json \
+	  $(foreach folder,$(HANDOFF_SIGNOFF_115),--signoff $(folder)/report.json) \
 	  --check $(HANDOFF_CHECK)/check.log --gds $(HANDOFF_TOP)/final.gds --database $(HANDOFF_TOP)/9_eco.odb \
 	  --def $(HANDOFF_TOP)/final.def --upf constraints/stawell.upf
 
