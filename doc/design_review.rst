@@ -5,8 +5,8 @@
 Stawell-PTE design review
 =========================
 
-The plan was reviewed three times by reading it against the requirements
-alone, and no layout or sign-off was run in any review. A finding was accepted only with a
+Each review read the plan against the requirements alone, and no layout
+or sign-off was run in any review. A finding was accepted only with a
 concrete failing case, worked step by step through the plan. The fixes are
 now part of *Stawell-PTE specification* and of *Stawell-PTE interface*
 (cited as the interface specification), and the last column names the test
@@ -562,3 +562,99 @@ lines below (line numbers of the locked files).
                                            scaled from 1.25 down to 0
    ``stawell_tb_tests.svh``   1312 to 1317 ``levels`` added to the run list
    ========================== ============ ===============================================
+
+6. Speed grade review
+---------------------
+
+The plan of release 2.0 (specification, section 13, as first written) was
+reviewed against the requirements and the rest of the specification alone
+before the first 125 MHz layout was read. The review recomputed the
+budgets at 8.000 ns, worked the SRAM paths with the clock advance, the
+clamp enable and the two grades' sign-off through the plan, and found the
+four faults V1 to V4. The findings G1 to G5 of the architecture's own
+review of the grade are listed with them.
+
+.. list-table:: Speed grade review findings
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - case
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - V1
+     - SRAM inputs had at least 1.35 ns before an advance of up to
+       0.75 ns and lose 0.674 ns at 125 MHz, so -0.07 ns, and the plan's
+       only remedy (the ``A_DOUT`` flops) is for the other path.
+     - high
+     - Both paths are reported together for all 19 macros, and a
+       shortfall on an input is closed at its launching register, placed
+       at the SRAM's pins; the advance is not raised. The layouts at
+       8.000 ns showed no shortfall (inputs at least +1.37 ns in run 46).
+     - ``make check-sram``, sign-off ``slack`` of both 125 MHz runs
+   * - V2
+     - The port table budgeted the test pins as 1.6 ns on ``dsp_clk``,
+       but they are timed in scan shift alone, on the 50 ns shift clock.
+     - low
+     - The row is removed; the test pins keep 20% of the shift clock in
+       both grades (the constraints were already so).
+     - sign-off ``sdc`` and ``constrained`` of all four runs
+   * - V3
+     - With ``LANE_ISO`` held at 0 by case analysis in ``func``, the
+       clamp enable tree would be timed in no mode.
+     - low
+     - ``LANE_ISO`` is free in ``func``; only ``lanes_off`` sets it.
+       Section 13.3 says so.
+     - sign-off ``slack`` in ``func`` at both grades, ``make check-flat``
+   * - V4
+     - The plan did not say which limits the 125 MHz configurations
+       include.
+     - low
+     - Each configuration includes its grade's locked limits; section
+       13.1 says so.
+     - ``signoff lock``, sign-off ``sdc``
+   * - G1
+     - ``LANE_ISO`` through lane 0's clamp to its port register had
+       +0.439 ns at 115 MHz, about -0.235 ns at 8.000 ns.
+     - high
+     - One ``LANE_ISO`` register and its gate at the middle of the spine,
+       with a buffered tree balanced to the four lanes, built in the
+       placement stage; no copy, so the ``lanes_off`` case analysis and
+       the UPF are unchanged.
+     - sign-off ``slack`` in ``func`` and ``lanes_off`` at 8.000 ns,
+       ``make check-flat``, ``check-isolation``, ``check-upf``,
+       ``check-power-cycle``
+   * - G2
+     - The power workload would run at 8.695 ns for the 125 MHz grade,
+       and the 125 MHz top would take the lanes' power from the 115 MHz
+       run.
+     - medium
+     - One design file per grade with its ``dsp_clk`` period; the
+       125 MHz top names the lane's 125 MHz sign-off as the lanes'
+       report.
+     - sign-off ``power`` and ``ir`` of ``stawell_lane_125`` and
+       ``stawell_125``
+   * - G3
+     - 3% of 8.695 ns is 0.26085 ns, under the locked 0.261 ns.
+     - medium
+     - The constraints take period and uncertainty as pairs per grade
+       (8.695 / 0.261 and 8.000 / 0.240 ns) from ``DSP_GRADE``.
+     - sign-off ``sdc`` of all four runs
+   * - G4
+     - The SRAM clock advance cannot add read-path time without taking
+       it from the inputs.
+     - medium
+     - The advance is unchanged; both paths are budgeted and reported
+       together, and hold is checked at the fast corner.
+     - ``make check-sram`` (both levels' macros, flat, ``func`` and
+       ``mbist``)
+   * - G5
+     - The locked testbench must be release 1.3's with the level merged,
+       and no RTL change may alter what the ports show.
+     - low
+     - The first commit of release 2.0 applies both of release 1.3's
+       patches; ``tb/`` is not edited afterwards, and no other RTL change
+       was made.
+     - ``signoff lock``, sign-off ``bench`` of all four runs
+

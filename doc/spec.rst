@@ -1195,18 +1195,23 @@ for it, and in the run record. No change may alter what the ports show
 beyond what the interface specification leaves free, since the reference
 model belongs to the locked testbench.
 
-.. table:: RTL changes for timing
+.. list-table:: RTL changes for timing
+   :header-rows: 1
+   :widths: 22 40 38
 
-   ====================== =============================================== ==================================================
-   report                 path, mode and corner                           change
-   ====================== =============================================== ==================================================
-   sign-off ``slack`` of  ``u_ahb.req_addr[2]`` to                        ``tpl_bcast`` holds the access's template and
-   ``stawell_125``, run   ``u_port3.spine_tpl_data[19]``, ``func``,       half (``tpl_sel``, ``tpl_half``) in registers of
-   50 (-0.163 ns; the     slow corner: the request register near the     its own from ``tpl_req``, so the word multiplexer's
-   flow read -0.247 ns)   west edge selects the template word that is     select comes from beside it. The request stays
-                          broadcast to the spine register of lane 3,      unchanged until its acknowledge, so the word
-                          4.1 mm and a 3:1 multiplexer in one cycle       read back is the same.
-   ====================== =============================================== ==================================================
+   * - report
+     - path, mode and corner
+     - change
+   * - sign-off ``slack`` of ``stawell_125``, run 50 (-0.163 ns; the flow
+       read -0.247 ns)
+     - ``u_ahb.req_addr[2]`` to ``u_port3.spine_tpl_data[19]``, ``func``,
+       slow corner. The request register near the west edge selects the
+       template word that is broadcast to the spine register of lane 3,
+       4.1 mm and a 3:1 multiplexer in one cycle.
+     - ``tpl_bcast`` holds the access's template and half (``tpl_sel``,
+       ``tpl_half``) in registers of its own from ``tpl_req``, so the word
+       multiplexer's select comes from beside it. The request stays
+       unchanged until its acknowledge, so the word read back is the same.
 
 13.6 Power and checks
 ~~~~~~~~~~~~~~~~~~~~~
