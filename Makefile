@@ -355,11 +355,14 @@ $(CHECK_DIR)/power/%_taps.tcl: signoff/%_common.toml scripts/power_taps.py
 	@mkdir -p $(dir $@)
 	python3 scripts/power_taps.py $< $@
 
+# The sign-off folder of a level at the grade that the checks judge
+level_signoff = $(if $(filter stawell,$(1)),$(TOP_SIGNOFF),$(LANE_SIGNOFF))
+
 # $(call ir_window,LEVEL,SCOPE,VCD,OUT,BLOCKS)
 define ir_window
 	@mkdir -p $(4)
-	LEVEL=$(1) LANE_VIEWS=$(LANE) WINDOW_DEF=build/signoff/$(1)/layout/final.def \
-	  WINDOW_SPEF=build/signoff/$(1)/parasitics/typ_1p20V_25C.spef WINDOW_VCD=$(3) WINDOW_SCOPE=$(2) \
+	LEVEL=$(1) LANE_VIEWS=$(LANE) WINDOW_DEF=$(call level_signoff,$(1))/layout/final.def \
+	  WINDOW_SPEF=$(call level_signoff,$(1))/parasitics/typ_1p20V_25C.spef WINDOW_VCD=$(3) WINDOW_SCOPE=$(2) \
 	  WINDOW_SOURCES=$(CHECK_DIR)/power/$(1)_taps.tcl WINDOW_OUT=$(4) WINDOW_BLOCKS="$(5)" \
 	  openroad -no_init -threads 1 -exit scripts/ir_window.tcl > $(4)/run.log 2>&1 \
 	  || { tail -20 $(4)/run.log; exit 1; }
