@@ -56,8 +56,8 @@ ci:
 	  $(MAKE) --no-print-directory ci-steps CI_GROUP="$(CI_BUILD)" 2>&1 | tee build/ci_build.log; \
 	  wait $$bench; \
 	  cat build/ci_bench.log; \
-	  passed=$$(cat build/ci_bench.log build/ci_build.log | grep -c -E '^== [a-z-]+ passed$$'); \
-	  failed=$$(cat build/ci_bench.log build/ci_build.log | grep -c -E '^== [a-z-]+ failed$$'); \
+	  passed=$$(cat build/ci_bench.log build/ci_build.log | grep -c -E '^== [a-z0-9-]+ passed$$'); \
+	  failed=$$(cat build/ci_bench.log build/ci_build.log | grep -c -E '^== [a-z0-9-]+ failed$$'); \
 	  echo "ci: $$passed passed, $$failed failed"; \
 	  test $$passed -eq $(words $(CI_BENCH) $(CI_BUILD)) -a $$failed -eq 0
 
