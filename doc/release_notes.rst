@@ -2,6 +2,67 @@
 .. release_notes.rst : releases of the block
 .. ==========================================================================
 
+Stawell-PTE release 2.0
+=======================
+
+1. Release
+----------
+
+Release 2.0 of ``stawell`` is the 125 MHz grade of the specification,
+section 13: release 1.3's function, ports, modes, memories, partitions,
+outline and pins, laid out again from the RTL at 8.000 ns and signed off
+at 115 and 125 MHz on the same layout. Run 54 is ``make signoff
+SIGNOFF_FLAGS=--record`` in a clean checkout of commit ``409735c``; both lanes
+ended SIGNOFF PASS there, and both tops passed every check but one fault
+entry whose planted defect no longer applied on this layout. With that
+entry replaced, run 55 signed both tops off again with ``--record`` at
+commit ``54c1ec2`` (SIGNOFF PASS), and run 56, ``signoff run --release``
+of all four configurations on run 54's layout, ended SIGNOFF PASS for
+each. Every own check passed on run 54's netlists and GDS. ``make
+handoff`` builds the hand-off set from the 125 MHz sign-off.
+
+2. Changes since release 1.3
+----------------------------
+
+The peak level is ordinary RTL (``rtl/top/peak_level.sv``), and the
+testbench is release 1.3's with the level merged, locked for this
+release. ``tpl_bcast`` holds the access's template and half in registers
+of its own, for timing (specification, section 13.5); what the ports show
+is unchanged. The constraints take the ``dsp_clk`` period and setup
+uncertainty of each grade as a pair from ``DSP_GRADE``. The placement
+stage builds a buffered tree for the clamp enable from one ``LANE_ISO``
+register at the middle of the spine. The top's pins are placed from a
+table of release 1.3's abstract, and the lane keeps release 1.3's 190
+rows. The hand-off set carries the SDC of each grade.
+
+The table compares release 2.0 with release 1.3 (runs 44 and 54; setup
+at the slow corner, hold at the fast corner).
+
+.. table:: Release 2.0 against release 1.3
+
+   ============================================== ============= ============= =============
+   figure                                         1.3, 115 MHz  2.0, 115 MHz  2.0, 125 MHz
+   ============================================== ============= ============= =============
+   setup slack, lane                              +0.931 ns     +1.429 ns     +0.755 ns
+   setup slack, top                               +0.439 ns     +0.997 ns     +0.462 ns
+   hold slack, lane                               +0.041 ns     +0.044 ns     +0.044 ns
+   hold slack, top                                +0.033 ns     +0.039 ns     +0.039 ns
+   burst interval of 9,000 cycles                 78.3 us       78.3 us       72.0 us
+   power at the heavy window, top with lanes      104.49 mW     104.73 mW     114.02 mW
+   static IR drop, both levels, worst rail        0.664%        --            0.713%
+   placed cells, block                            91,436        91,704        91,704
+   hold buffers, top / lane                       194 / 4       262 / 11      262 / 11
+   ============================================== ============= ============= =============
+
+3. Known limits
+---------------
+
+The open items of the README stand. The saturation of the level (from a
+metric of 2^32) cannot be reached by the block's inputs by a hand
+derivation, and was not shown by simulation or proof. The insertion
+delay and the spread of the top's register arrivals miss release 1.2's
+clock targets, which are not sign-off limits.
+
 Stawell-PTE release 1.3
 =======================
 

@@ -162,6 +162,23 @@ own, with nine bench runs.
    44    ECO    all, recorded    +0.439    +0.033    0     0.52   PASS
    45    lane   all, release     +0.931    +0.041    0     0.044  PASS
    45    ECO    all, release     +0.439    +0.033    0     0.52   PASS
+   46    lane   slack, elec.     +0.796    +0.032    --    --     passed (125 MHz)
+   46    top    slack, elec.     +0.462    +0.030    --    --     passed (125 MHz); pins moved
+   47    top    slack, elec.     +0.426    +0.030    --    --     passed (125 MHz)
+   48    top    slack, elec.     +0.432    +0.033    --    --     electrical failed (125 MHz)
+   49    lane   all, recorded    +0.796    +0.032    0     0.050  FAIL (goals), both grades
+   50    top    slack, elec.     -0.163    +0.029    --    --     slack, electrical failed
+   51    top    slack, elec.     +0.462    +0.039    --    --     passed (125 MHz)
+   54    lane   all, recorded    +1.429    +0.044    0     0.046  PASS (115 MHz)
+   54    lane   all, recorded    +0.755    +0.044    0     0.050  PASS (125 MHz)
+   54    top    all, recorded    +0.997    +0.039    0     0.528  FAIL (one fault entry), 115 MHz
+   54    top    all, recorded    +0.462    +0.039    0     0.570  FAIL (one fault entry), 125 MHz
+   55    top    all, recorded    +0.997    +0.039    0     0.528  PASS (115 MHz)
+   55    top    all, recorded    +0.462    +0.039    0     0.570  PASS (125 MHz)
+   56    lane   all, release     +1.429    +0.044    0     0.046  PASS (115 MHz)
+   56    lane   all, release     +0.755    +0.044    0     0.050  PASS (125 MHz)
+   56    top    all, release     +0.997    +0.039    0     0.528  PASS (115 MHz)
+   56    top    all, release     +0.462    +0.039    0     0.570  PASS (125 MHz)
    ===== ====== ================ ========= ========= ===== ====== ==================================
 
 Runs 22 to 40 are those of release 1.2, recorded in "Clock trees and
@@ -183,3 +200,15 @@ top, and ran every own check on both tops, in 132 minutes. Run 45
 is ``signoff run --release`` of the lane and the ECO top on run 44's
 layout at commit ``fae355e``, and ``runs/signoff_run45.txt`` is an excerpt
 of its logs.
+
+Runs 46 to 56 are those of release 2.0, the 125 MHz grade, recorded in
+"125 MHz grade" (``runs/release_2_0.rst``). Runs 46 to 48, 50 and 51 ran
+sign-off's slack and electrical stages alone on development layouts. Runs
+49, 52, 53 and 54 are ``make signoff SIGNOFF_FLAGS=--record`` in clean
+checkouts; 49 failed the lanes' outline, 52 and 53 were stopped during
+the tops, and run 54 (commit ``409735c``) ran all four configurations and
+every own check. Run 55 is the tops' sign-off with ``--record`` again at
+commit ``54c1ec2``, after one fault entry was replaced, and run 56 is
+``signoff run --release`` of all four configurations on run 54's layout;
+``runs/signoff_run56.txt`` is an excerpt of its logs.
+
