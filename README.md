@@ -127,7 +127,9 @@ grades' lock, design and bench checks (the 115 MHz ones with coverage and
 mutants), the lane through global placement, the equivalence of the
 lane's placed netlist and of the top's synthesized netlist, the mutant
 proofs, the early checks, the floorplan check and the own simulations,
-among them the level's upper range and its mutant.
+among them the level's upper range and its mutant. A trial of `.ci/run`
+in a clean clone of commit `2aa8698` with an empty HOME gave 12 passed,
+0 failed, in 13.1 minutes.
 
 Open, none of them a sign-off item:
 
