@@ -283,6 +283,17 @@ bursts always find their reserved places. Estimates of one
 batch leave in lane order, so in deadline order. ``m_est_valid`` stays high
 and ``m_est_data`` stays fixed until the word is taken.
 
+From release 2.1's ECO on, an estimate whose level (bits 5:0) is below
+``LEVEL_FLOOR`` is written into the FIFO with status 3 (weak) and every
+other field as an estimate. A floor of 0 makes no estimate weak. Missed and
+rejected reports are unchanged. The level is compared with the floor only
+when the FIFO writes the word, so a word already in the FIFO and the word
+presented at the port never change when the floor is written. A new floor
+applies to every estimate that the FIFO writes after the register write
+takes effect in ``dsp_clk``, which is before the write's AHB response.
+Whether an estimate written in the same ``dsp_clk`` cycle sees the old or
+the new floor is free.
+
 6. Result word
 --------------
 
@@ -294,7 +305,8 @@ use are 0.
    ========= ============ ===================================================
    bits      field        meaning
    ========= ============ ===================================================
-   63:62     status       0 estimate, 1 missed, 2 rejected
+   63:62     status       0 estimate, 1 missed, 2 rejected, 3 weak (from
+                          release 2.1's ECO on, section 5.4)
    61:54     id           burst identifier
    53:52     cand         best candidate c* (0 to 2)
    51:41     rate         rate offset, signed, in 1/1024 of a candidate step
@@ -455,6 +467,8 @@ write of any value clears them.
    0x0130    MBIST_CTRL       WO     [0] START
    0x0134    MBIST_STATUS     RO     [0] DONE, [1] RUNNING, [2] FAIL,
                                      [26:8] fail bit of each macro
+   0x0138    LEVEL_FLOOR      RW     [5:0] level floor (0), from release
+                                     2.1's ECO on
    0x4000    TEMPLATE         RW     template memories (section 8.2)
    ========= ================ ====== ==========================================
 
@@ -487,6 +501,12 @@ registers read 0.
 - ``MBIST_STATUS`` fail bits 8 to 14 are capture memories 0 to 3 and
   template memories 0 to 2. Bit ``15 + 3k + i`` is lane k's memory i (0
   held spectrum, 1 work buffer 0, 2 work buffer 1).
+- ``LEVEL_FLOOR`` is present from release 2.1's ECO on. In release 2.0 and
+  the release 2.1 base, 0x0138 is unmapped, and every access to it ends
+  with ERROR, as at every unmapped offset. From the ECO on, 0x0138 is an
+  ordinary RW register, and a word read or write of it ends with OKAY. A
+  read returns the floor in bits 5:0 and 0 in bits 31:6, and a write loads
+  bits 5:0 and ignores bits 31:6.
 
 8.2 Template memories
 ~~~~~~~~~~~~~~~~~~~~~

@@ -1230,3 +1230,384 @@ each against the top's sign-off at that grade. The top abstract's pins are
 compared with a table of release 1.3's, generated from its LEF. The
 hand-off set gives one GDS, LEF, netlist and SPEF, Liberty per corner and
 mode, and the SDC of each grade.
+
+14. Release 2.1: spare cells and a metal-only ECO
+-------------------------------------------------
+
+Release 2.0 has no spare cells, so any change to it after tape-out needs new
+base layers. Release 2.1 is release 2.0 with spare modules laid out in both
+levels, which forms the 2.1 base and is signed off at both grades, and a
+first metal-only ECO on the base top that adds the ``LEVEL_FLOOR`` register
+and weak estimates. The ECO rewires spare cells and changes no layer below
+Metal1 and no cell's placement. Ports, modes, memories, partitions,
+outline, pin order and pin positions are those of release 2.0, so the chip
+takes release 2.1 in its place. After reset the ECO top behaves as release
+2.0 does, except that offset 0x0138 answers OKAY instead of ERROR
+(interface specification, section 8.1).
+
+14.1 Spare module
+~~~~~~~~~~~~~~~~~
+
+Every spare cell belongs to a spare module of 19 cells in two adjacent rows
+of about 41 um. The first row holds the two flops with the ties ``low0``
+and ``high0``, and the second the gates with the ties ``low1`` to
+``low3``. A module covers 306.6 um2. Its cells and the use that each kind
+is kept for are listed below.
+
+.. table:: Spare module
+
+   ================ ======================== =====================================================
+   cells            master                   kept for
+   ================ ======================== =====================================================
+   ``flop0..1``     ``sg13g2_sdfrbp_1``      new register bits, already clocked, in a scan chain
+                                             and with a reset pin
+   ``mux0..1``      ``sg13g2_mux2_1``        the hold multiplexer of a register with an enable,
+                                             and selection
+   ``nand0..1``     ``sg13g2_nand2_1``       decodes and comparisons
+   ``nor0..1``      ``sg13g2_nor2_1``        decodes and comparisons
+   ``inv0..1``      ``sg13g2_inv_1``         polarity
+   ``aoi0``         ``sg13g2_a22oi_1``       two AND terms merged in one cell
+   ``xor0``         ``sg13g2_xor2_1``        equality and magnitude compares
+   ``buf0``         ``sg13g2_buf_4``         a long net or one at its fanout limit
+   ``dly0``         ``sg13g2_dlygate4sd3_1`` hold on a new short path
+   ``low0..3``      ``sg13g2_tielo``         the module's own ties low
+   ``high0``        ``sg13g2_tiehi``         the module's own tie high, for the flop resets
+   ================ ======================== =====================================================
+
+Instances are named ``spare_<region>_<NN>_<cell>``, where ``NN`` counts
+the region's modules from 00, and the tie nets
+``spare_<region>_<NN>_low<k>`` and ``spare_<region>_<NN>_high0``. The scan
+stitch names each spare flop's ``Q`` net ``<instance>_scan_q``.
+
+14.2 Distribution
+~~~~~~~~~~~~~~~~~
+
+The modules are spread by a rule that was fixed before the ECO was
+planned and is not changed for it. The spare stage counts the standard
+cells of each region on a trial global placement, then unplaces every
+movable cell again. A level has ceil(s x N / 19) modules by share, with N
+its standard cells and s 2% at the top and 1% in the lane, split over the
+regions in proportion to their cells by largest remainder. Each region is
+then raised to the least count that puts every point of every row segment
+within 300 um of a module centre at the top and within 200 um in the lane
+(Euclidean). The bands take a line of modules along x at their middle row,
+the hub channels a line along y in each channel, and the lane a grid.
+
+The top's regions are found by query of the rows after the floorplan, with
+the lanes' edges and the hub's x range (section 8.1) read from the
+database.
+
+- ``north``: rows at or above the lanes' top edge, along the whole strip.
+- ``spine_west`` and ``spine_east``: rows below the lanes' bottom edge,
+  west and east of the hub.
+- ``hub_south``: rows below the lanes' bottom edge within the hub's x
+  range.
+- ``hub_channel``: rows within the hub's x range between the lanes' bottom
+  and top edges, which are the four channels between the SRAM columns.
+- ``ahb``: the cells of the AHB slave (``u_ahb.*``), which lie in the
+  west spine and are not counted in ``spine_west``. Its modules are
+  placed at the centroid of those cells.
+
+The lane has one region, ``core``, which holds every row segment. The
+figures below come from a run of the spare stage on the base, whose
+netlist is release 2.0's. The AHB slave's 185 cells are those that keep
+the ``u_ahb`` prefix after synthesis, and the region takes one module
+although its share rounds to none.
+
+.. table:: Spare modules by region
+
+   =============== =============== ========= ============ ========
+   region          standard cells  by share  for distance placed
+   =============== =============== ========= ============ ========
+   ``north``       2,684           3         10           10
+   ``spine_west``  2,231           3         4            4
+   ``spine_east``  2,977           3         4            4
+   ``hub_south``   3,083           3         4            4
+   ``hub_channel`` 5,897           6         8            8
+   ``ahb``         185             0         --           1
+   top             17,057          18        --           31
+   lane ``core``   14,148          8         6            8
+   =============== =============== ========= ============ ========
+
+The farthest row point lies 274 um from a module in the north band, 233 um
+in the spine and the hub's south band and 198 um in the channels. In the
+lane the eight modules stand on a grid of four columns and two lines, and
+the farthest point lies 167 um away. The top holds 589 spare cells
+(9,506 um2) and each lane 152 (2,453 um2). Spare cells are counted apart
+from the logic in the cell tables of section 10, and the lane's
+utilization of 52.0% at the floorplan becomes 52.7% with its spares.
+
+14.3 Tie-off
+~~~~~~~~~~~~
+
+Every spare input is tied within its own module, to a tie cell with at
+most 8 loads. Ties shared by a whole level would give nets of hundreds of
+pins over millimetres, which fail the fanout and slew limits and which
+repair would buffer with cells that are not spares. The inputs are
+connected as below.
+
+.. table:: Spare inputs
+
+   ================ ================================== ====================================== =========
+   input kind       pins                               connection                             tie loads
+   ================ ================================== ====================================== =========
+   flop clock       ``CLK`` of both flops              the level's ungated ``dsp_clk`` port   --
+                                                       net, a leaf after the clock tree
+   flop scan enable ``SCE``                            ``scan_en``                            --
+   flop scan data   ``SCD``                            the previous element of a scan chain   --
+   flop data        ``D``                              ``low0``                               8
+   flop reset       ``RESET_B``                        ``high0``                              2
+   multiplexer      ``A0``, ``A1``, ``S`` of both      ``low0``, with the flops' ``D``        8
+   nand, nor        ``A``, ``B`` of the four gates     ``low1``                               8
+   inv, a22oi, xor  every input of the two inverters,  ``low2``                               8
+                    the a22oi and the xor
+   buf_4, dlygate   ``A`` of both                      ``low3``                               2
+   ================ ================================== ====================================== =========
+
+Every output is open (``Q_N``, ``X``, ``Y``), except a flop's ``Q``, which
+feeds the next element of its scan chain alone.
+
+14.4 Spares in the flow
+~~~~~~~~~~~~~~~~~~~~~~~
+
+*Placement.* The spare stage runs after the grid and before global
+placement. It places every module on two rows at its centre and fixes its
+cells, so global placement puts the logic around them and no later stage
+moves them.
+
+*Clock tree.* The spare flops are sinks of the ungated ``dsp_clk`` port
+net, so at the top the trunk step moves them to their region's driver like
+any other register. The tree builder puts them in leaf clusters of at most
+8 sinks and balances them with the other leaves, so a flop that the ECO
+uses is already clocked at the tree's common arrival. Gated leaves are not
+used, because the gated leaves near the FIFO tick only on FIFO writes and
+a register on them would lose its writes.
+
+*Repair.* The spare gates, ties and tie nets are dont_touch in every
+stage, so no repair stage sizes, buffers or removes them. The spare flops
+are not dont_touch, because the stitch stage and the tree builder must
+connect their scan and clock pins, so their fixed places hold them, and
+the spare map check holds their masters. Unused spares stay unused.
+
+*Scan.* The stitch stage takes the spare flops into the level's chains
+like any other flop, and the chains stay balanced within one flop. The
+top's 62 spare flops lengthen its four chains by 15 or 16 flops each, and
+a lane's 16 lengthen each of its chains by 4. An ECO that uses a spare
+flop changes no chain.
+
+*Equivalence.* With ``scan_en`` held low an unused spare reaches no
+register and no port, since its outputs are open and a flop's ``Q`` feeds
+only the next scan data input. The equivalence checks therefore treat
+unused spares as unobservable and name each of them, by its
+``spare_*`` instance, instead of passing unmatched cells in general.
+
+14.5 Metal-only rules
+~~~~~~~~~~~~~~~~~~~~~
+
+The ECO's layout is the base top's routed database with nets changed and
+nothing else. No cell is added, removed, moved, resized or swapped, and no
+repair stage that inserts or sizes cells runs. Hold and slew on new paths
+are fixed only with spare buffers and delay cells. The ECO's GDS holds
+exactly the base's cell references, each with the same cell, position and
+orientation, and the lane's GDS is the base's.
+
+The layers that the ECO may change are the interconnect layers of the
+kit's KLayout layer map, given below with their GDS layer numbers. Each
+may carry its drawing (0), pin (2) and text (25) purposes.
+
+.. table:: Layers that the ECO may change
+
+   =============== ========== ================================================
+   layer           GDS layer  use
+   =============== ========== ================================================
+   ``Metal1``      8          cell pins and local routing
+   ``Via1``        19
+   ``Metal2``      10
+   ``Via2``        29
+   ``Metal3``      30
+   ``Via3``        49
+   ``Metal4``      50
+   ``Via4``        66
+   ``Metal5``      67         long horizontal runs, lane grid
+   ``TopVia1``     125
+   ``TopMetal1``   126        top signals and straps, lane grid
+   ``TopVia2``     133        top only
+   ``TopMetal2``   134        top only, supply trunks
+   =============== ========== ================================================
+
+The rule allows ``TopVia2`` and ``TopMetal2`` to change at the top, where
+they carry the rails. The ECO's signal routing keeps to ``Metal1`` to
+``TopMetal1``, as the base's does (section 6.3).
+
+Every layer below ``Metal1`` must equal the base's. The standard cells and
+the SRAMs, and so both GDS files, contain the layers below, as drawn and
+as marked. The kit's other layers below ``Metal1``, such as ``nSD`` (7/0),
+``ThickGateOx`` (44/0), ``PWell`` (46/0) and ``SalBlock`` (28/0), are in
+neither GDS file and must stay absent.
+
+.. table:: Layers below Metal1 that must equal the base's
+
+   =================== ========== ================================================
+   layer               GDS        contents
+   =================== ========== ================================================
+   ``Activ``           1/0        active area of cells and SRAMs
+   ``GatPoly``         5/0        gate poly
+   ``Cont``            6/0        contacts to active and poly
+   ``pSD``             14/0       p+ implant
+   ``NWell``           31/0       n-well
+   ``DigiBnd``         16/0       SRAM marker
+   ``SRAM``            25/0       SRAM marker
+   ``TEXT``            63/0       cell labels
+   ``Recog.diode``     99/31      antenna diode marker, top only
+   ``prBoundary``      189/4      cell and macro outlines
+   unnamed             235/4      a marker of the 512x32 SRAM that the layer map
+                                  does not name
+   =================== ========== ================================================
+
+14.6 Weak estimates
+~~~~~~~~~~~~~~~~~~~
+
+The ECO adds the register ``LEVEL_FLOOR`` (0x0138, bits 5:0, reset 0) in
+the ``dsp_clk`` register block. An estimate whose level is below the floor
+is written into the result FIFO with status 3 (weak) and every other field
+as an estimate, and missed and rejected reports are unchanged. The
+comparison is made only when the FIFO writes the word, so a word in the
+FIFO or at the port never changes (interface specification, sections 5.4,
+6 and 8.1).
+
+The new logic is held in one module, ``level_floor``
+(``rtl/top/level_floor.sv``), instance ``u_floor`` of ``stawell``. Its
+ports join nets that exist in the base netlist, as below.
+
+.. table:: level_floor ports
+
+   ======================== ===== ====== ===================================================
+   port                     dir   width  base net
+   ======================== ===== ====== ===================================================
+   ``clk``                  in    1      ungated ``dsp_clk``
+   ``rst_n``                in    1      the register block's synchronized ``dsp_clk`` reset
+   ``req_valid``            in    1      AHB slave's ``dsp_clk`` request registers
+   ``req_write``            in    1      AHB slave's ``dsp_clk`` request registers
+   ``req_addr``             in    16     AHB slave's ``dsp_clk`` request registers
+   ``req_wdata``            in    6      bits 5:0 of the request's write data
+   ``rsp_error_next``       in    1      next state of the register block's ``rsp_error``
+   ``rsp_rdata_next``       in    6      next state of ``rsp_rdata[5:0]``
+   ``rsp_error_floor``      out   1      new next state of ``rsp_error``
+   ``rsp_rdata_floor``      out   6      new next state of ``rsp_rdata[5:0]``
+   ``write_status``         in    2      the FIFO's ``write_data[63:62]``
+   ``write_level``          in    6      the FIFO's ``write_data[5:0]``
+   ``write_status_floor``   out   2      new ``write_data[63:62]`` at every word register
+   ======================== ===== ====== ===================================================
+
+The module computes the following, with ``floor`` the six register bits.
+In the base an access to an unmapped offset gives a next state of error 1
+and data 0, so the floor is ORed into the data of a read and the error is
+cleared at 0x0138::
+
+   select             = (req_addr == 16'h0138)
+   write              = req_valid & req_write & select
+   read               = req_valid & ~req_write & select
+   floor              <= write ? req_wdata : floor
+   rsp_rdata_floor[i] = rsp_rdata_next[i] | (read & floor[i])
+   rsp_error_floor    = rsp_error_next & ~(req_valid & select)
+   weak               = (write_status == 2'b00) & (write_level < floor)
+   write_status_floor = write_status | {weak, weak}
+
+The patched RTL's register block also decodes 0x0138, so that its write
+and refusal logic see a mapped RW register. That changes nothing else.
+
+The change holds the six flops with their hold multiplexers, the 16-bit
+address decode, the read-back, the error clear, a 6-bit comparison and the
+status bits. Synthesized from the spare masters alone it takes 76 cells:
+6 flops, 6 ``mux2``, 28 ``nand2``, 16 ``nor2``, 16 inverters and 4
+``a22oi``, against 62, 62, 62, 62, 62 and 31 spares of those kinds at the
+top. The six flops are spare flops,
+already clocked from ungated ``dsp_clk`` leaves and in a chain. Their
+``RESET_B`` moves from the module's ``high0`` to the register block's
+synchronized reset, through a spare ``sg13g2_buf_4`` where that net is at
+its fanout limit. A lane's reset would clear the floor on every
+power-down, and the raw pin has no synchronizer.
+
+The RTL change and the testbench change are patches in ``eco/``, which
+make applies to a copy. The testbench patch changes the register test,
+which expects ERROR at 0x0138, and the model, which rejects status 3. The
+frozen RTL, testbench and scripts are not edited, so a clean ``make``
+still builds the base. The ECO stage then runs these steps.
+
+1. ``level_floor.sv`` is synthesized alone, with the spare masters as the
+   only cells allowed.
+2. Each of its cells is mapped to a free spare of the same master nearest
+   to the pins it connects.
+3. The six spare flops are renamed to the names that the patched
+   synthesis gives the floor register. An instance name is on no mask.
+4. On the base top's routed database, with every object found by query,
+   the inputs of the mapped spares leave their tie nets and join the new
+   nets, and the ``D`` pins of ``rsp_error``, ``rsp_rdata[5:0]`` and the
+   FIFO words' status bits move to the module's outputs.
+5. The changed nets are routed incrementally, and the database, DEF, GDS,
+   views and netlist are written for the ECO top.
+
+14.7 Level path
+~~~~~~~~~~~~~~~
+
+The paths from the level's sources to the FIFO form a path class of their
+own. They start at the interpolator's lane counter (``u_interp.lane``), its
+candidate registers (``u_interp.g_lane[k].cand_reg``) and its metric
+registers (``u_interp.g_lane[k].g_metric[c].metric_reg`` and
+``u_interp.metric_current``). They end at the status bits 63:62 and the
+level bits 5:0 of the FIFO's words (``u_fifo.g_word[e].word_reg``).
+Release 1.3 had +0.803 ns on them at 115 MHz, which is about +0.13 ns at
+125 MHz, and release 2.0's classes did not list them. The compare adds
+about 25 size-1 spare cells in four or more stages, across modules that
+stand 360 to 540 um apart (section 14.2), or about 2 ns at the slow
+corner. The class is measured on the 2.1 base at both grades before the
+ECO is planned.
+
+If one cycle cannot be met with spare gates, the sources must first be
+shown stable for at least two cycles before every estimate write, by a
+proof or a testbench assertion that fails on a mutant writing one cycle
+earlier. Only then are the paths from those sources to those bits
+constrained as two-cycle paths, in the ECO's constraints alone. The
+interpolator holds all of them from ``S_LANE`` until it leaves
+``S_PRESENT``, in which the FIFO writes the estimate (section 12.1).
+
+14.8 Sign-off
+~~~~~~~~~~~~~
+
+Release 2.1 has six sign-off configurations, as below. The two of the ECO
+top include the top's locked limits of their grade unchanged. Their
+``[frozen]`` table starts from the base top's routed database and holds
+the ports, pins, pin order, outline, placement, clock tree and the layers
+below ``Metal1``. Their own goals hold the cells added, removed, moved and
+resized at 0.
+
+.. table:: Sign-off configurations of release 2.1
+
+   ===================== ========================== ======== ===============================
+   configuration         design                     grade    limits
+   ===================== ========================== ======== ===============================
+   ``stawell_lane``      lane with spares           115 MHz  lane, 115 MHz
+   ``stawell_lane_125``  lane with spares           125 MHz  lane, 125 MHz
+   ``stawell``           base top with spares       115 MHz  top, 115 MHz
+   ``stawell_125``       base top with spares       125 MHz  top, 125 MHz
+   ``stawell_eco``       ECO top                    115 MHz  top, 115 MHz, and ``[frozen]``
+   ``stawell_eco_125``   ECO top                    125 MHz  top, 125 MHz, and ``[frozen]``
+   ===================== ========================== ======== ===============================
+
+Equivalence of the ECO top maps the six used spare flops to the patched
+RTL's floor register explicitly, by the names of step 3, and the
+metal-only comparison matches cells by master, position and orientation,
+with the list of renamed instances recorded. Every own check runs on the
+ECO top's netlist and GDS as on a base top, and on the base top as well. The spare map check runs on both levels. It counts the spares
+of each region and kind, requires every spare input to be tied within its
+module to a tie of at most 8 loads and every output to be open, with a
+flop's ``Q`` only in a scan chain, and holds the farthest row point from a
+spare flop, a spare gate (mux, nand, nor, inv, a22oi, xor) and a spare
+buffer (``sg13g2_buf_4``, ``sg13g2_dlygate4sd3_1``) to the level's
+distance limit. It writes the spare table, one row for each spare cell
+with its level, region, module, instance, master, position and state (used
+or free).
+
+The hand-off set is built from the ECO top, and its abstract and pins equal
+release 2.0's. Release 2.0 stays rebuildable, since ``make signoff`` in a
+checkout of its release commit ``cef509c`` rebuilds it.
