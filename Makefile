@@ -155,7 +155,11 @@ $(TOP)/final.gds: $(TOP)/final.def $(LANE)/final.gds $(LANE)/stawell_lane.lef fl
 build/%/2_scan.odb: build/%/1_floorplan.odb flow/scan_swap.tcl
 	$(call layout,$*,flow/scan_swap.tcl,build/$*/2_scan.log)
 
-build/%/4_gplace.odb: build/%/3_grid.odb flow/gplace.tcl flow/scan_stitch.tcl
+build/%/3_spares.odb: build/%/3_grid.odb flow/spares.tcl flow/settings/spare_module.tcl
+	$(call layout,$*,flow/spares.tcl,build/$*/3_spares.log)
+	sed -n '/^region /,/^Spares:/p' build/$*/3_spares.log
+
+build/%/4_gplace.odb: build/%/3_spares.odb flow/gplace.tcl flow/scan_stitch.tcl
 	$(call layout,$*,flow/gplace.tcl,build/$*/4_gplace.log)
 
 build/%/4_gplace.def: build/%/4_gplace.odb flow/check_gplace.tcl
@@ -323,7 +327,7 @@ include tools/upf.mk
         check-mbist check-antenna check-equivalence
 
 checks: check-scan check-template check-isolation check-upf check-ir check-flat check-clock check-power-cycle \
-        check-mbist check-antenna check-equivalence check-pins check-sram
+        check-mbist check-antenna check-equivalence check-pins check-sram check-spares
 
 # Scan shift through every chain
 check-scan: sim-scan-lane sim-scan-top
@@ -533,3 +537,4 @@ FORCE:
 
 include mk/handoff.mk
 include mk/pins.mk
+include mk/spares.mk

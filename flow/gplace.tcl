@@ -4,7 +4,7 @@
 
 source [file dirname [info script]]/common.tcl
 
-read_db $results/3_grid.odb
+read_db $results/3_spares.odb
 read_sdc constraints/$level.sdc
 wire_values
 set_dont_use $dont_use_cells

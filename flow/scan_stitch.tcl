@@ -168,6 +168,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![string match sg13g2_tie* $master] && ![string match sg13g2_buf_* $master]} continue
+  if {[string match spare_* [$inst getName]]} continue
   set loads 0
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {

@@ -184,3 +184,15 @@ set routing_adjustments {
 
 # The lane's abstract states no antenna areas.
 set block_diode_master  sg13g2_antennanp
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+
+# Spare modules take spare_share of the level's cells, spread over the
+# regions by their cells, with a module within spare_distance um of every
+# row. The AHB slave's cells count as a region of their own.
+set spare_share          0.02
+set spare_distance       300.0
+set spare_clock          dsp_clk
+set spare_module_regions {ahb u_ahb.*}

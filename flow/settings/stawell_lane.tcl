@@ -118,3 +118,14 @@ set routing_adjustments {
   Metal5              0.15
   TopMetal1           0.15
 }
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+
+# Spare modules take spare_share of the level's cells, on a grid with a
+# module within spare_distance um of every row.
+set spare_share          0.01
+set spare_distance       200.0
+set spare_clock          dsp_clk
+set spare_module_regions {}
