@@ -34,23 +34,39 @@ set_propagated_clock [all_clocks]
 # SRAM clocks ahead of the registers
 # ============================================================================
 
-# An SRAM input needs about 0.34 ns of hold at the fast corner, three times
-# a flop's, while the same inputs keep over 1 ns of setup in hand. Each
-# SRAM's leaf clock buffer is therefore hung higher in the tree, on the
-# first net of the same polarity that runs sram_clock_advance ahead of it at
+# An SRAM input needs about 0.34 ns of hold at the fast corner and 0.9 ns
+# at the slow one, three times a flop's, while the same inputs keep over
+# 1 ns of setup in hand. Each SRAM's leaf clock buffer is therefore hung
+# higher in the tree, on the first net of the same polarity that runs far
+# enough ahead of it to bring the worst hold slack into its SRAMs to
+# sram_hold_aim at both corners, and at least sram_clock_advance ahead at
 # the fast corner, so that the hold turns into setup on the inputs and into
-# slack on the read path instead of into delay cells.
+# slack on the read path instead of into delay cells. The need is measured
+# from the inputs' own hold slack, because the registers that drive them
+# sit on other branches of the tree than the SRAM's leaf.
 estimate_parasitics -placement
-set advance_scene [lindex $timing_modes 0]_fast
+set advance_scenes [list [lindex $timing_modes 0]_fast [lindex $timing_modes 0]_slow]
 
-proc fast_arrival {pin} {
+proc clock_arrival {pin scene} {
   sta::redirect_string_begin
-  report_arrival -scene $::advance_scene -digits 4 $pin
+  report_arrival -scene $scene -digits 4 $pin
   set text [sta::redirect_string_end]
   if {![regexp {\(\S+ \^\) r [-\d.]+:([-\d.]+)} $text -> arrival]} {
     error "no rising arrival at [get_full_name $pin]"
   }
   return $arrival
+}
+
+# Worst hold slack into the data pins of the SRAMs that a leaf clocks
+proc input_hold_slack {srams scene} {
+  set pins [get_pins -of_objects $srams -filter "direction == input && name !~ *_CLK"]
+  sta::redirect_string_begin
+  report_checks -path_delay min -to $pins -scenes $scene -format end -digits 4
+  set text [sta::redirect_string_end]
+  if {[regexp {([-\d.]+) \((MET|VIOLATED)\)} $text -> slack]} {
+    return $slack
+  }
+  return 1e3
 }
 
 set block [ord::get_db_block]
@@ -68,7 +84,12 @@ foreach sram [get_cells -filter "ref_name =~ RM_*"] {
       continue
     }
     set leaf_input [lindex [get_pins -of_objects $leaf -filter "direction == input"] 0]
-    set start [fast_arrival $leaf_input]
+    set srams [get_cells -of_objects $loads]
+    lassign $advance_scenes fast_scene slow_scene
+    set start [clock_arrival $leaf_input $fast_scene]
+    set start_slow [clock_arrival $leaf_input $slow_scene]
+    set need [expr {max($sram_clock_advance, $sram_hold_aim - [input_hold_slack $srams $fast_scene])}]
+    set need_slow [expr {$sram_hold_aim - [input_hold_slack $srams $slow_scene]}]
     set net [get_nets -of_objects $leaf_input]
     set inverted 0
     set target ""
@@ -91,22 +112,25 @@ foreach sram [get_cells -filter "ref_name =~ RM_*"] {
       if {![llength $net_driver]} {
         break
       }
-      set arrival [fast_arrival $net_driver]
-      if {!$inverted && $fanout < $clock_cluster_size && $start - $arrival >= $sram_clock_advance} {
+      set arrival [clock_arrival $net_driver $fast_scene]
+      set arrival_slow [clock_arrival $net_driver $slow_scene]
+      if {!$inverted && $fanout < $clock_cluster_size && $start - $arrival >= $need \
+          && $start_slow - $arrival_slow >= $need_slow} {
         set target $net
         break
       }
     }
     if {$target eq ""} {
-      puts "SRAM clock [get_full_name $clock_pin]: no net $sram_clock_advance ns ahead, left in place"
+      puts [format "SRAM clock %s: no net %.3f ns ahead (%.3f slow), left in place" [get_full_name $clock_pin] $need $need_slow]
       continue
     }
     set iterm [$block findITerm "$leaf_name/[get_property $leaf_input lib_pin_name]"]
     $iterm disconnect
     $iterm connect [$block findNet [get_full_name $target]]
     lappend moved $leaf_name
-    puts [format "SRAM clock %s: leaf %s moved to %s, %.3f ns ahead" \
-      [get_full_name $clock_pin] $leaf_name [get_full_name $target] [expr {$start - $arrival}]]
+    puts [format "SRAM clock %s: leaf %s moved to %s, %.3f ns ahead (needed %.3f), %.3f slow (needed %.3f)" \
+      [get_full_name $clock_pin] $leaf_name [get_full_name $target] [expr {$start - $arrival}] $need \
+      [expr {$start_slow - $arrival_slow}] $need_slow]
   }
 }
 

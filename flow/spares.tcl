@@ -313,7 +313,7 @@ foreach region [dict keys $plan] {
     set ties {}
     foreach {suffix master pin} $spare_ties {
       set tie [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${module}_$suffix]
-      set net [odb::dbNet_create $block ${module}_$suffix]
+      set net [odb::dbNet_create $block ${module}_${suffix}_tie]
       [$tie findITerm $pin] connect $net
       dict set ties $suffix $net
       dict set instances ${module}_$suffix $tie

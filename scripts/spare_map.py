@@ -472,7 +472,7 @@ def check_ties(netlist, modules, check):
             tie = cells.get(suffix)
             if tie is None or tie.used:
                 continue
-            net = f"{module}_{suffix}"
+            net = f"{module}_{suffix}_tie"
             own = netlist.net_of(tie.instance, TIE_OUTPUT[tie.master])
             if own != net:
                 check.fault("tie net", f"{tie.instance}: drives {own or 'no net'}, expected {net}")
@@ -493,7 +493,7 @@ def check_ties(netlist, modules, check):
 
 def check_inputs(netlist, modules, check, options):
     for module, cells in sorted(modules.items()):
-        lows = {f"{module}_low{k}" for k in range(4)}
+        lows = {f"{module}_low{k}_tie" for k in range(4)}
         for suffix, spare in sorted(cells.items()):
             if spare.used or netlist.design.masters[spare.instance] != spare.master:
                 continue
@@ -513,7 +513,7 @@ def check_inputs(netlist, modules, check, options):
 
 def check_flop(netlist, module, spare, check, options):
     name = spare.instance
-    for pin, net in (("D", f"{module}_low0"), ("RESET_B", f"{module}_high0")):
+    for pin, net in (("D", f"{module}_low0_tie"), ("RESET_B", f"{module}_high0_tie")):
         if netlist.net_of(name, pin) != net:
             check.fault("flop input", f"{name} {pin}: on {netlist.net_of(name, pin) or 'no net'}, expected {net}")
 
@@ -527,7 +527,7 @@ def check_flop(netlist, module, spare, check, options):
     scan_in = netlist.net_of(name, "SCD")
     scan_out = netlist.net_of(name, "Q")
     if options.before_stitch:
-        if scan_in is not None and netlist.drivers(scan_in) and scan_in not in {f"{module}_low{k}" for k in range(4)}:
+        if scan_in is not None and netlist.drivers(scan_in) and scan_in not in {f"{module}_low{k}_tie" for k in range(4)}:
             check.fault("scan", f"{name} SCD: on {scan_in} before the stitch")
         if scan_out is not None and netlist.loads(scan_out):
             check.fault("scan", f"{name} Q: net {scan_out} has loads before the stitch")

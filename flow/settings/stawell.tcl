@@ -156,6 +156,7 @@ set lane_tap_offset         12.0
 
 set hold_margin             0.03
 set sram_clock_advance      0.20
+set sram_hold_aim           0.10
 
 # Sign-off extracts with 12% more capacitance than the flow and read the
 # lane's worst path 0.37 ns later than the flow did, so setup repair at the

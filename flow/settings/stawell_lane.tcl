@@ -101,6 +101,7 @@ set clock_gate_cell         sg13g2_slgcp_1
 set clock_gate_slew_aim     0.225
 set hold_margin             0.03
 set sram_clock_advance      0.20
+set sram_hold_aim           0.10
 set setup_margin            0.0
 set slew_margin             0
 set cap_margin              0
