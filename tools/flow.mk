@@ -17,6 +17,15 @@ define synthesize
 	grep -h "FLOW-040" $(2)/synth.log
 endef
 
+# ECO logic onto spare masters
+# $(call synthesize_spares,TOP,OUT_FILE,PERIOD,RESETS,SOURCES)
+define synthesize_spares
+	mkdir -p $(dir $(2))
+	THREADS=$(THREADS) gatesyn tools/synth_spares.tcl $(1) $(2) $(3) "$(4)" $(5) > $(basename $(2)).log 2>&1 \
+	  || (tail -20 $(basename $(2)).log; false)
+	grep -h "FLOW-040" $(basename $(2)).log
+endef
+
 # ============================================================================
 # Layout
 # ============================================================================
