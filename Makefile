@@ -493,7 +493,19 @@ $(foreach level,stawell stawell_lane,$(eval $(call antenna_rule,$(level))))
 # top, 278 in the lane's multipliers), which this proof covers.
 check-equivalence: $(LANE_FINAL) $(TOP_FINAL)
 	$(call equivalence,stawell_lane,$(CHECK_DIR)/equivalence/stawell_lane,$(LANE_FINAL),$(LANE_RTL),,$(LANE)/stages)
+	$(call unobservable_spares,$(LANE_FINAL),$(CHECK_DIR)/equivalence/stawell_lane)
 	$(call equivalence,stawell,$(CHECK_DIR)/equivalence/stawell,$(TOP_FINAL),$(TOP_RTL),stawell_lane,$(TOP)/stages)
+	$(call unobservable_spares,$(TOP_FINAL),$(CHECK_DIR)/equivalence/stawell)
+
+# The spare cells of a netlist that the proof above left unobservable: every
+# spare instance, less those that an ECO used, which the proof compared.
+# $(call unobservable_spares,NETLIST,DIR)
+define unobservable_spares
+	grep -o -E '^ *sg13g2_[a-z0-9_]+ +spare_[a-z_]+_[0-9]+_[a-z]+[0-9] ' $(1) | awk '{print $$2}' | sort > $(2)/spares.txt
+	$(if $(SPARES_USED),awk '{print $$1}' $(SPARES_USED) | grep -v -x -F -f - $(2)/spares.txt > $(2)/unobservable.txt || true,cp $(2)/spares.txt $(2)/unobservable.txt)
+	@test -s $(2)/unobservable.txt || { echo "equivalence: no spare cells found in $(1)"; exit 1; }
+	@echo "equivalence: $$(wc -l < $(2)/unobservable.txt) spare cells unobservable, listed in $(2)/unobservable.txt"
+endef
 
 # Lane power cycle on the final netlists
 check-power-cycle: sim-power-cycle-netlist
@@ -538,3 +550,5 @@ FORCE:
 include mk/handoff.mk
 include mk/pins.mk
 include mk/spares.mk
+include mk/eco.mk
+include mk/metal_only.mk

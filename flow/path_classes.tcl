@@ -24,6 +24,17 @@ if {[current_design] eq "stawell_lane"} {
 set data_pins  [all_registers -data_pins]
 set stream_in  [get_ports -quiet {s_axis_t* m_est_ready ahb_h*}]
 set stream_out [get_ports -quiet {s_axis_tready m_est_* ahb_h* irq}]
+
+# Level to FIFO
+# The status bits follow the FIFO's write select alone, so the class's worst
+# path from these registers ends in the level bits.
+set level_sources [get_cells -quiet {u_interp.g_lane*.metric_reg* u_interp.metric_current*
+                                     u_interp.g_lane*.cand_reg* u_interp.lane[*}]
+set level_words   [get_pins -quiet {u_fifo.g_word[*].word_reg[63]*/D u_fifo.g_word[*].word_reg[62]*/D
+                                    u_fifo.g_word[*].word_reg[5]*/D  u_fifo.g_word[*].word_reg[4]*/D
+                                    u_fifo.g_word[*].word_reg[3]*/D  u_fifo.g_word[*].word_reg[2]*/D
+                                    u_fifo.g_word[*].word_reg[1]*/D  u_fifo.g_word[*].word_reg[0]*/D}]
+
 set class_table [list \
   "SRAM read"      [list -through [get_pins -quiet -of_objects $hub_srams -filter "direction == output"]] \
   "SRAM inputs"    [list -to [get_pins -quiet -of_objects $hub_srams -filter "direction == input"]] \
@@ -34,6 +45,7 @@ set class_table [list \
   "read-out hop"   [list -from [get_cells -quiet u_port*.top_*] -to $data_pins] \
   "input ports"    [list -from $stream_in -to $data_pins] \
   "output ports"   [list -to $stream_out] \
+  "level to FIFO"  [list -from $level_sources -to $level_words] \
   "lane datapath"  [list -from $lane_cells -to $lane_cells] \
 ]
 

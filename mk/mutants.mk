@@ -137,6 +137,55 @@ endef
 $(foreach proof,$(MUTANT_FORMAL) $(MUTANT_FORMAL_OPEN),$(eval $(call mutant_formal,$(proof))))
 
 # ============================================================================
+# Level sources before an estimate write
+# ============================================================================
+
+# The level's sources reach the FIFO's status and level bits on two-cycle
+# paths, which hold only if none of them changes at the edge before an
+# estimate write. The proof reads the whole interpolator with its divider,
+# CORDIC and level encoder, exposes the sources as outputs and runs
+# level_sources_stable.sv on them. Traces are replayed on z3, because Yices
+# can pass a false property on wide sums. The early write mutant must fail
+# it with a counterexample (exit 2).
+MUTANT_RTL_interpolator := $(MUTANT_PKG) rtl/common/clock_gate.sv rtl/top/divider.sv rtl/top/cordic.sv \
+                           rtl/top/peak_level.sv rtl/top/interpolator.sv
+
+LEVEL_SOURCES := lane metric_current \
+                 $(foreach lane,0 1 2 3,g_lane[$(lane)].cand_reg \
+                   $(foreach cand,0 1,g_lane[$(lane)].g_metric[$(cand)].metric_reg))
+
+MUTANT_FORMAL_PROPERTY := level_sources
+
+# $(call level_sources_proof,NAME,PATCH,EXPECT)
+define level_sources_proof
+.PHONY: mutant-proof-$(1)_formal
+mutant-proof-$(1)_formal: tests/mutants/level_sources_stable.sv tests/mutants/kit_cells.v \
+  $(if $(2),tests/mutants/$(2).patch)
+	@rm -rf $(MUTANT_DIR)/$(1)_formal && mkdir -p $(MUTANT_DIR)/$(1)_formal/copy
+	@cp -r rtl $(MUTANT_DIR)/$(1)_formal/copy/ && mkdir -p $(MUTANT_DIR)/$(1)_formal/copy/tests \
+	  && cp -r tests/mutants $(MUTANT_DIR)/$(1)_formal/copy/tests/
+	$(if $(2),@patch -s -p1 -d $(MUTANT_DIR)/$(1)_formal/copy < tests/mutants/$(2).patch)
+	@cd $(MUTANT_DIR)/$(1)_formal/copy && yosys -q -l ../design.log \
+	  -p "read_slang --top interpolator tests/mutants/kit_cells.v $(MUTANT_RTL_interpolator); \
+	  hierarchy -top interpolator; proc; flatten; opt_expr -keepdc; opt_clean; opt_dff -keepdc; \
+	  formalff -declockgate; opt_clean; expose $(foreach reg,$(LEVEL_SOURCES),w:$(reg)); \
+	  write_rtlil ../design.il" > /dev/null || { tail -5 ../design.log; exit 1; }
+	@cp tests/mutants/level_sources_stable.sv $(MUTANT_DIR)/$(1)_formal/
+	@printf '%s\n' "[options]" "mode prove" "aigsmt z3" "timeout 300" "" "[engines]" "abc pdr" "" \
+	  "[script]" "read_rtlil design.il" "read_verilog -sv -formal level_sources_stable.sv" \
+	  "prep -top level_sources_stable" "flatten" "setundef -undriven -anyseq" "" \
+	  "[files]" "design.il" "level_sources_stable.sv" > $(MUTANT_DIR)/$(1)_formal/proof.sby
+	@cd $(MUTANT_DIR)/$(1)_formal && start=$$$$(date +%s); \
+	  sby -f proof.sby > run.log 2>&1; status=$$$$?; \
+	  echo "$(1)_formal: exit $$$$status, expected $(3), $$$$(($$$$(date +%s) - start)) s"; \
+	  grep -h "DONE\|failed assertion" run.log | sed 's/^.*\(DONE\|failed assertion\)/  \1/'; \
+	  test $$$$status -eq $(3)
+endef
+
+$(eval $(call level_sources_proof,level_sources,,0))
+$(eval $(call level_sources_proof,interpolator_early_write,interpolator_early_write,2))
+
+# ============================================================================
 # All proofs
 # ============================================================================
 
@@ -164,7 +213,7 @@ define mutant_formal_run
 endef
 
 mutant-proofs-formal:
-	$(call mutant_formal_run,mutant-proofs-formal,$(MUTANT_FORMAL))
+	$(call mutant_formal_run,mutant-proofs-formal,$(MUTANT_FORMAL) $(MUTANT_FORMAL_PROPERTY))
 
 mutant-proofs-formal-open:
 	$(if $(MUTANT_FORMAL_OPEN),$(call mutant_formal_run,mutant-proofs-formal-open,$(MUTANT_FORMAL_OPEN)),@echo "mutant-proofs-formal-open: none open")
