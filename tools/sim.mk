@@ -8,18 +8,22 @@ SIM_PERIOD  ?= 8.000
 
 KIT_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
-RTL_FILES   := rtl/pkg/stawell_pkg.sv \
-               $(sort $(wildcard rtl/common/*.sv)) \
-               $(sort $(wildcard rtl/lane/*.sv)) \
-               $(sort $(wildcard rtl/top/*.sv))
+# SIM_RTL and SIM_BENCH name another copy, such as the ECO's patched one.
+SIM_RTL     ?= rtl
+SIM_BENCH   ?= tb
 
-BENCH_FILES := tb/stawell_bench_pkg.sv \
-               tb/sram_model.sv \
-               tb/RM_IHPSG13_1P_512x64_c2_bm_bist.sv \
-               tb/RM_IHPSG13_1P_512x32_c2_bm_bist.sv \
-               tb/stawell_model_pkg.sv \
-               tb/stawell_stimulus_pkg.sv \
-               tb/stawell_tb.sv
+RTL_FILES   = $(SIM_RTL)/pkg/stawell_pkg.sv \
+              $(sort $(wildcard $(SIM_RTL)/common/*.sv)) \
+              $(sort $(wildcard $(SIM_RTL)/lane/*.sv)) \
+              $(sort $(wildcard $(SIM_RTL)/top/*.sv))
+
+BENCH_FILES = $(SIM_BENCH)/stawell_bench_pkg.sv \
+              $(SIM_BENCH)/sram_model.sv \
+              $(SIM_BENCH)/RM_IHPSG13_1P_512x64_c2_bm_bist.sv \
+              $(SIM_BENCH)/RM_IHPSG13_1P_512x32_c2_bm_bist.sv \
+              $(SIM_BENCH)/stawell_model_pkg.sv \
+              $(SIM_BENCH)/stawell_stimulus_pkg.sv \
+              $(SIM_BENCH)/stawell_tb.sv
 
 BENCH_RUNS  := workload ready_stall decision_reject order_drop deadlines dsp_reset ahb_reset \
                mbist lanes_off template levels
@@ -27,8 +31,8 @@ BENCH_RUNS  := workload ready_stall decision_reject order_drop deadlines dsp_res
 RANDOM_SEEDS := 1 2 3
 
 # Four-state runs with the kit's cell models; specify blocks are left out.
-POPPY       := poppy sim --threads $(SIM_THREADS) --cache $(SIM_DIR)/cache \
-               --timescale 1ns/1ps -nospecify -Itb
+POPPY       = poppy sim --threads $(SIM_THREADS) --cache $(SIM_DIR)/cache \
+              --timescale 1ns/1ps -nospecify -I$(SIM_BENCH)
 POPPY_CELLS := -v $(KIT_VERILOG)/sg13g2_udp.v -v $(KIT_VERILOG)/sg13g2_stdcell.v
 
 # A run passes when the simulator exits 0 and the bench's verdict is BENCH PASS.
