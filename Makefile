@@ -258,14 +258,15 @@ own-tests: sim-model sim-xcheck sim-power-cycle sim-random-start sim-level-range
 
 test-long: sim-wrap
 
-# Both levels to GDS, then a whole sign-off run of each level at each
-# grade on the same layout: the lane at both grades side by side first,
-# since each top's run needs the lane's verdict at its grade, then the top
-# at both grades side by side, then the own checks. SIGNOFF_FLAGS may add
-# --record or --release.
+# Both levels and the ECO top to GDS, then a whole sign-off run of each at
+# each grade: the lane at both grades side by side first, since each top's
+# run needs the lane's verdict at its grade, then the base top at both
+# grades side by side, then the ECO top, then the own checks of the base
+# and of the ECO top. SIGNOFF_FLAGS may add --record or --release.
 SIGNOFF_FLAGS ?=
 SIGNOFF_LANES := stawell_lane stawell_lane_125
 SIGNOFF_TOPS  := stawell_125 stawell
+SIGNOFF_ECOS  := stawell_eco_125 stawell_eco
 
 # $(call signoff_pair,NAME NAME): both runs in the background, each logged
 # beside its build, and the status of each
@@ -281,12 +282,14 @@ define signoff_pair
 	done
 endef
 
-signoff: $(LANE)/final.gds $(TOP)/final.gds views-top
+signoff: $(LANE)/final.gds $(TOP)/final.gds views-top $(ECO)/final.gds views-eco
 	@if test -n "$(DRY_RUN)"; then echo "signoff: not started in a dry run"; exit 0; fi; \
 	  failed=""; \
 	  $(call signoff_pair,$(SIGNOFF_LANES)); \
 	  $(call signoff_pair,$(SIGNOFF_TOPS)); \
+	  $(call signoff_pair,$(SIGNOFF_ECOS)); \
 	  $(MAKE) --no-print-directory -k -j2 CHECK_THREADS=1 checks || failed="$$failed checks"; \
+	  $(MAKE) --no-print-directory -k -j2 CHECK_THREADS=1 checks-eco || failed="$$failed checks-eco"; \
 	  test -z "$$failed" || { echo "signoff: failed:$$failed"; exit 1; }
 
 # The supply taps of the top and the landings of the lane, as [power]
@@ -303,6 +306,8 @@ CHECK_DIR     ?= build/checks
 CHECK_THREADS ?= 3
 CHECK_SEED    ?= 1
 CHECK_PERIOD  ?= 8.000
+EXTRA_SDC     ?=
+export EXTRA_SDC
 LANE_SIGNOFF  := build/signoff/stawell_lane_125
 TOP_SIGNOFF   := build/signoff/stawell_125
 TOP_SIGNOFF_115 := build/signoff/stawell
@@ -552,3 +557,4 @@ include mk/pins.mk
 include mk/spares.mk
 include mk/eco.mk
 include mk/metal_only.mk
+include mk/eco_checks.mk

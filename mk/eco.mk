@@ -82,3 +82,12 @@ $(ECO)/final.gds: $(ECO)/final.def $(LANE)/final.gds $(LANE)/stawell_lane.lef fl
 	  -rd tech=$(PLATFORM)/sg13g2.lyt -rd top=stawell -rd lefs="$(KIT_LEFS) $(LANE)/stawell_lane.lef" \
 	  -rd gds="$(KIT_GDS) $(LANE)/final.gds" > $(ECO)/gds.log 2>&1 || (tail -5 $(ECO)/gds.log; false)
 	tail -1 $(ECO)/gds.log
+
+# ============================================================================
+# Own simulations of the patched copy
+# ============================================================================
+
+.PHONY: sim-xcheck-eco
+sim-xcheck-eco: eco-src
+	@$(MAKE) --no-print-directory sim-xcheck SIM_RTL=$(ECO_SRC)/rtl SIM_BENCH=$(ECO_SRC)/tb \
+	  $(if $(filter command line,$(origin SIM_DIR)),,SIM_DIR=build/bench_eco)

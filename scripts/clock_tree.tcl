@@ -71,6 +71,10 @@ if {$headings != 2 || $listed != $expected} {
 set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
 source constraints/stawell.sdc
+# An ECO top's own exceptions follow the top's constraints.
+if {[info exists ::env(EXTRA_SDC)] && $::env(EXTRA_SDC) ne ""} {
+  source $::env(EXTRA_SDC)
+}
 set_propagated_clock [all_clocks]
 
 # Clock path transition limits as the timer holds them, in ns

@@ -42,6 +42,10 @@ report_parasitic_annotation -report_unannotated
 set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
 source constraints/stawell.sdc
+# An ECO top's own exceptions follow the top's constraints.
+if {[info exists ::env(EXTRA_SDC)] && $::env(EXTRA_SDC) ne ""} {
+  source $::env(EXTRA_SDC)
+}
 set_propagated_clock [all_clocks]
 
 # ============================================================================

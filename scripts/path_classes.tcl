@@ -23,6 +23,10 @@ foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
 set ::env(SIGNOFF_MODE) $::env(CLASS_MODE)
 set ::clock_tree_built 1
 source constraints/stawell.sdc
+# An ECO top's own exceptions follow the top's constraints.
+if {[info exists ::env(EXTRA_SDC)] && $::env(EXTRA_SDC) ne ""} {
+  source $::env(EXTRA_SDC)
+}
 set_propagated_clock [all_clocks]
 
 set class_report $::env(CLASS_OUT)
