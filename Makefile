@@ -46,7 +46,7 @@ all: route-lane route-top
 # Each step runs even when an earlier one failed, and the last line counts
 # them. The benches share nothing with the build steps, so the two groups
 # run side by side, each step of a group after the one before.
-CI_BENCH := bench-lane bench-top bench-lane-125 bench-top-125 sim-level
+CI_BENCH := bench-lane bench-top bench-lane-125 bench-top-125 bench-eco bench-eco-125 sim-level
 CI_BUILD := ci-flow equivalence equivalence-top mutant-proofs early floorplan-check own-tests
 
 ci:
@@ -236,7 +236,7 @@ endef
 
 # The bench and its mutants at each level, each in a folder of its own so
 # that a whole run's reports stay
-bench-signoff: bench-lane bench-top bench-lane-125 bench-top-125
+bench-signoff: bench-lane bench-top bench-lane-125 bench-top-125 bench-eco bench-eco-125
 
 bench-lane:
 	signoff run signoff/stawell_lane.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci_stawell_lane
@@ -252,9 +252,17 @@ bench-lane-125:
 bench-top-125:
 	signoff run signoff/stawell_125.toml --only lock,design,bench -j $(THREADS) --out build/signoff/ci_stawell_125
 
+# The ECO top's patched testbench on its patched RTL, at both grades
+bench-eco: eco-src
+	signoff run signoff/stawell_eco.toml --only lock,design,bench -j $(THREADS) --out build/signoff/ci_stawell_eco
+
+bench-eco-125: eco-src
+	signoff run signoff/stawell_eco_125.toml --only lock,design,bench -j $(THREADS) --out build/signoff/ci_stawell_eco_125
+
 # Own simulations that fit in CI; the time-base wrap takes 13 minutes and
 # runs in test-long
-own-tests: sim-model sim-xcheck sim-power-cycle sim-random-start sim-level-range sim-level-range-mutant
+own-tests: sim-model sim-xcheck sim-power-cycle sim-random-start sim-level-range sim-level-range-mutant \
+           mutant-proof-interpolator_early_write_formal
 
 test-long: sim-wrap
 

@@ -1276,8 +1276,10 @@ is kept for are listed below.
 
 Instances are named ``spare_<region>_<NN>_<cell>``, where ``NN`` counts
 the region's modules from 00, and the tie nets
-``spare_<region>_<NN>_low<k>`` and ``spare_<region>_<NN>_high0``. The scan
-stitch names each spare flop's ``Q`` net ``<instance>_scan_q``.
+``spare_<region>_<NN>_low<k>_tie`` and ``spare_<region>_<NN>_high0_tie``.
+No net shares a name with an instance, because the extraction's name map
+then holds one name twice and sign-off reads such a net as unextracted.
+The scan stitch names each spare flop's ``Q`` net ``<instance>_scan_q``.
 
 14.2 Distribution
 ~~~~~~~~~~~~~~~~~

@@ -34,8 +34,10 @@ checks-eco-netlist: eco-src
 # The final netlist against the patched RTL, with the patched synthesis'
 # stages as hints and the lanes as black boxes. The lane's netlist is the
 # base's, which the base's own check proves.
+ECO_STAGES ?= $(ECO)/stages
+
 check-equivalence-eco: $(ECO_FINAL) eco-src
-	$(call equivalence,stawell,$(ECO_CHECK_DIR)/equivalence/stawell,$(ECO_FINAL),$(ECO_TOP_RTL),stawell_lane,$(ECO)/stages)
+	$(call equivalence,stawell,$(ECO_CHECK_DIR)/equivalence/stawell,$(ECO_FINAL),$(ECO_TOP_RTL),stawell_lane,$(ECO_STAGES))
 	$(call unobservable_spares,$(ECO_FINAL),$(ECO_CHECK_DIR)/equivalence/stawell)
 
 # The routed path classes of the ECO top, level to FIFO among them, with

@@ -345,3 +345,16 @@ build   = "mkdir -p build/faults && python3 scripts/metal_only.py add-shape $eco
 command = "make --no-print-directory check-metal-only"
 needs   = ["$eco/final.def", "$eco/final.gds", "build/stawell/final.def", "build/stawell/final.gds"]
 says    = "METAL ONLY FAIL: 1 GDS differences"
+
+# Two floor bits swapped in the ECO's netlist
+# The write data of floor bits 1 and 2 trade places at their flops, which
+# the ECO's proof against the patched RTL must find. It names the two
+# points that differ and, finding no proof, ends without a verdict of
+# equivalence, which fails the check. The synthesis stages that guide the
+# search are listed as needs.
+[[fault]]
+name    = "floor_bits_swapped"
+build   = "sh tests/faults/netlists.sh stawell_eco=$eco && python3 tests/faults/netlist_edit.py build/faults/stawell_eco.v swap 'u_floor.floor[1]$_DFFE_PP0P_' 'u_floor.floor[2]$_DFFE_PP0P_' D"
+command = "sh tests/faults/netlists.sh stawell_eco=$eco && make --no-print-directory check-equivalence-eco ECO_FINAL=build/faults/stawell_eco.v ECO_CHECK_DIR=build/faults/checks/eco"
+needs   = ["$eco/final.def", "$eco/synth.v", "$eco/stages/adders.v", "$eco/stages/cells.v", "$eco/stages/clean.v", "$eco/stages/filled.v", "$eco/stages/gathered.v", "$eco/stages/joined.v", "$eco/stages/mapped.v", "$eco/stages/merged.v", "$eco/stages/picked.v", "$eco/stages/sized.v", "$eco/stages/sums.v", "$eco/stages/swept.v", "$eco/stages/tidied.v"]
+says    = "points that differ"

@@ -138,6 +138,17 @@ def skip_stage(netlist, options):
     return f"{options.instance}.{options.pin} now taken before {' and '.join(path)}"
 
 
+def swap(netlist, options):
+    """The nets on one pin of two instances trade places."""
+    first = netlist.pins(options.first)[options.pin]
+    second = netlist.pins(options.second)[options.pin]
+    if len(first) != 1 or len(second) != 1:
+        raise ValueError(f"{options.pin} is not a one-bit pin of both instances")
+    netlist.connect(options.first, options.pin, second[0])
+    netlist.connect(options.second, options.pin, first[0])
+    return f"{options.pin} of {options.first} and {options.second} swapped"
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
@@ -154,10 +165,15 @@ def main():
     command = commands.add_parser("skip-stage")
     command.add_argument("instance")
     command.add_argument("pin")
+    command = commands.add_parser("swap")
+    command.add_argument("first")
+    command.add_argument("second")
+    command.add_argument("pin")
     options = parser.parse_args()
 
     netlist = Netlist(options.netlist)
-    done = {"unclamp": unclamp, "tie": tie, "stuck": stuck, "skip-stage": skip_stage}[options.defect](netlist, options)
+    done = {"unclamp": unclamp, "tie": tie, "stuck": stuck, "skip-stage": skip_stage,
+            "swap": swap}[options.defect](netlist, options)
     netlist.save()
     print(f"{options.netlist}: {done}")
 
