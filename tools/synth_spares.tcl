@@ -3,8 +3,9 @@
 # ============================================================================
 #
 # gatesyn tools/synth_spares.tcl TOP OUT_FILE PERIOD RESETS FILES..
-# Only the masters of the spare modules may be chosen; flops come out as
-# sg13g2_dfrbp_1 and take spare scan flops at the ECO.
+# Only the masters of the spare modules may be chosen, and and2 and or2,
+# which the ECO's mapping builds from a spare mux2 with one data input on a
+# tie; flops come out as sg13g2_dfrbp_1 and take spare scan flops.
 
 lassign $argv top out_file period resets
 set sources [lrange $argv 4 end]
@@ -25,6 +26,8 @@ unset_dont_use {
   sg13g2_inv_1
   sg13g2_a22oi_1
   sg13g2_xor2_1
+  sg13g2_and2_1
+  sg13g2_or2_1
   sg13g2_buf_4
 }
 
