@@ -87,7 +87,8 @@
       "+test=mbist",
       "+test=lanes_off",
       "+test=template",
-      "+test=levels"
+      "+test=levels",
+      "+test=floor"
     ]
   },
   "spec": "doc/spec.rst",

@@ -116,7 +116,7 @@
 +++ b/rtl/top/level_floor.sv
 @@ -0,0 +1,66 @@
 +// ============================================================================
-+// level_floor.sv : level floor register and weak_estimate estimate status
++// level_floor.sv : level floor register and weak estimate status
 +// ============================================================================
 +
 +module level_floor
@@ -165,9 +165,9 @@
 +  // ==========================================================================
 +
 +  // The register block answers this offset with data 0, so a read takes
-+  // the floor in place of its data, which needs one multiplexer a bit of
-+  // spare logic. The error is cleared here as well, so that the answer
-+  // does not rest on the register block's own decode of this offset.
++  // the floor in place of its data, one multiplexer a bit. The error is
++  // cleared here as well, so that the answer does not rest on the
++  // register block's own decode of this offset.
 +  assign rsp_rdata_floor = read ? floor : rsp_rdata_next;
 +  assign rsp_error_floor = rsp_error_next & ~(req_valid & select);
 +
@@ -178,7 +178,7 @@
 +  logic weak_estimate;
 +
 +  assign weak_estimate      = (write_status == ST_ESTIMATE) & (write_level < floor);
-+  assign write_status_floor = write_status | {2{weak_estimate}};
++  assign write_status_floor = weak_estimate ? ST_WEAK : write_status;
 +
 +endmodule
 --- a/rtl/top/stawell.sv

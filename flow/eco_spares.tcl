@@ -101,6 +101,7 @@ proc rewire {name pin net} {
     dict set ::touched [$old getName] $old
     $iterm disconnect
   }
+  $net setDoNotTouch 0
   $iterm connect $net
   dict set ::touched [$net getName] $net
 }

@@ -19,25 +19,37 @@ FLOP_MASTERS = {"sg13g2_dfrbp_1": "sg13g2_sdfrbp_1"}
 # of its pins takes. A spare input that no pin takes stays on its module's
 # tie low, so a22oi with B1 and B2 low is a nand2 and nor2 with B low an
 # inverter.
+# Pins named in the third field move to the module's own tie high: a mux2
+# with A1 high is an or2, an xor2 with B high an inverter.
 STANDS_FOR = {
-    "sg13g2_dfrbp_1": [("sg13g2_sdfrbp_1", {"CLK": "CLK", "D": "D", "RESET_B": "RESET_B", "Q": "Q", "Q_N": "Q_N"})],
-    "sg13g2_nand2_1": [("sg13g2_nand2_1", {"A": "A", "B": "B", "Y": "Y"}),
-                       ("sg13g2_a22oi_1", {"A": "A1", "B": "A2", "Y": "Y"})],
-    "sg13g2_nor2_1":  [("sg13g2_nor2_1", {"A": "A", "B": "B", "Y": "Y"})],
-    "sg13g2_inv_1":   [("sg13g2_inv_1", {"A": "A", "Y": "Y"}),
-                       ("sg13g2_nor2_1", {"A": "A", "Y": "Y"})],
-    "sg13g2_mux2_1":  [("sg13g2_mux2_1", {"A0": "A0", "A1": "A1", "S": "S", "X": "X"})],
-    "sg13g2_a22oi_1": [("sg13g2_a22oi_1", {"A1": "A1", "A2": "A2", "B1": "B1", "B2": "B2", "Y": "Y"})],
-    "sg13g2_xor2_1":  [("sg13g2_xor2_1", {"A": "A", "B": "B", "X": "X"})],
-    "sg13g2_buf_4":   [("sg13g2_buf_4", {"A": "A", "X": "X"})],
+    "sg13g2_dfrbp_1": [("sg13g2_sdfrbp_1", {"CLK": "CLK", "D": "D", "RESET_B": "RESET_B", "Q": "Q", "Q_N": "Q_N"}, ())],
+    "sg13g2_nand2_1": [("sg13g2_nand2_1", {"A": "A", "B": "B", "Y": "Y"}, ()),
+                       ("sg13g2_a22oi_1", {"A": "A1", "B": "A2", "Y": "Y"}, ())],
+    "sg13g2_nor2_1":  [("sg13g2_nor2_1", {"A": "A", "B": "B", "Y": "Y"}, ())],
+    "sg13g2_inv_1":   [("sg13g2_inv_1", {"A": "A", "Y": "Y"}, ()),
+                       ("sg13g2_nor2_1", {"A": "A", "Y": "Y"}, ()),
+                       ("sg13g2_xor2_1", {"A": "A", "Y": "X"}, ("B",))],
+    "sg13g2_and2_1":  [("sg13g2_mux2_1", {"A": "S", "B": "A1", "X": "X"}, ())],
+    "sg13g2_or2_1":   [("sg13g2_mux2_1", {"A": "S", "B": "A0", "X": "X"}, ("A1",))],
+    "sg13g2_mux2_1":  [("sg13g2_mux2_1", {"A0": "A0", "A1": "A1", "S": "S", "X": "X"}, ())],
+    "sg13g2_a22oi_1": [("sg13g2_a22oi_1", {"A1": "A1", "A2": "A2", "B1": "B1", "B2": "B2", "Y": "Y"}, ())],
+    "sg13g2_xor2_1":  [("sg13g2_xor2_1", {"A": "A", "B": "B", "X": "X"}, ())],
+    "sg13g2_buf_4":   [("sg13g2_buf_4", {"A": "A", "X": "X"}, ())],
 }
 
 
 def pin_map(cell_master, spare_master):
-    for master, pins in STANDS_FOR[cell_master]:
+    for master, pins, high in STANDS_FOR[cell_master]:
         if master == spare_master:
             return pins
     return None
+
+
+def high_pins(cell_master, spare_master):
+    for master, pins, high in STANDS_FOR[cell_master]:
+        if master == spare_master:
+            return high
+    return ()
 
 
 def fail(message):
@@ -444,13 +456,13 @@ def main():
         for cell in order:
             if cell["master"] not in STANDS_FOR:
                 fail(f"no spare stands for {cell['master']} ({cell['name']})")
-            options = [spare for master, pins in STANDS_FOR[cell["master"]]
+            options = [spare for master, pins, high in STANDS_FOR[cell["master"]]
                        for spare in free.get(master, []) if spare["instance"] not in taken
                        and in_zone(cell["name"], spare)]
             if not options:
                 # Past its zone, a cell takes the nearest free spare anywhere.
                 outside.add(cell["name"])
-                options = [spare for master, pins in STANDS_FOR[cell["master"]]
+                options = [spare for master, pins, high in STANDS_FOR[cell["master"]]
                            for spare in free.get(master, []) if spare["instance"] not in taken]
             if not options:
                 fail(f"no free spare left for {cell['name']} ({cell['master']})")
@@ -504,7 +516,7 @@ def main():
 
     holder = {spare["instance"]: name for name, spare in chosen.items()}
     master_of = {cell["name"]: cell["master"] for cell in cells}
-    candidates = {cell["name"]: [spare for master, pins in STANDS_FOR[cell["master"]] for spare in free.get(master, [])
+    candidates = {cell["name"]: [spare for master, pins, high in STANDS_FOR[cell["master"]] for spare in free.get(master, [])
                                  if cell["name"] in outside or in_zone(cell["name"], spare)]
                   for cell in cells}
     if outside:
@@ -655,6 +667,8 @@ def main():
                 continue
             spare_pin = pin_map(cell["master"], spare["master"])[pin]
             lines.append(f"rewire {{{instance}}} {spare_pin} {net_for(net)}")
+        for spare_pin in high_pins(cell["master"], spare["master"]):
+            lines.append(f"rewire {{{instance}}} {spare_pin} [find_net {{{spare['module']}_high0_tie}}]")
         rename = flop_names.get(cell["name"], "")
         record.append((cell["name"], cell["master"], instance, spare["master"], spare["region"],
                        spare["x_um"], spare["y_um"], rename))
@@ -701,8 +715,11 @@ def main():
         lines.append(f"rewire {{{chosen[cell['name']]['instance']}}} RESET_B {reset_text}")
 
     # Flops take the patched netlist's names, which no mask carries.
+    # The database keeps the brackets of hierarchical names escaped, as the
+    # base's own registers have them, so that they never read as bus bits.
     for cell in flop_cells:
-        lines.append(f"rename_spare {{{chosen[cell['name']]['instance']}}} {{{flop_names[cell['name']]}}}")
+        escaped = flop_names[cell["name"]].replace("[", "\\[").replace("]", "\\]")
+        lines.append(f"rename_spare {{{chosen[cell['name']]['instance']}}} {{{escaped}}}")
 
     with open(args.tcl, "w") as out:
         out.write("\n".join(lines) + "\n")
