@@ -402,6 +402,11 @@ class Check:
 
 def find_spares(design, used, check):
     spares = {}
+    # A DEF may write the brackets of a hierarchical name escaped.
+    for name, instance in list(used.items()):
+        escaped = instance.replace("[", "\\[").replace("]", "\\]")
+        if instance not in design.masters and escaped in design.masters:
+            used[name] = escaped
     renamed = set(used.values()) - set(used)
     for instance in design.masters:
         if instance in renamed:

@@ -38,8 +38,8 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 [frozen]
 start  = "build/stawell/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-except = ["spare_ahb_00_flop0", "spare_spine_west_03_flop1", "spare_spine_west_02_flop0",
-          "spare_spine_west_03_flop0", "spare_north_02_flop1", "spare_spine_west_02_flop1",
+except = ["spare_spine_west_02_flop1", "spare_spine_west_01_flop1", "spare_spine_west_02_flop0",
+          "spare_north_02_flop1", "spare_spine_west_03_flop0", "spare_spine_west_03_flop1",
           "u_floor.floor[0]$_DFFE_PP0P_", "u_floor.floor[1]$_DFFE_PP0P_", "u_floor.floor[2]$_DFFE_PP0P_",
           "u_floor.floor[3]$_DFFE_PP0P_", "u_floor.floor[4]$_DFFE_PP0P_", "u_floor.floor[5]$_DFFE_PP0P_"]
 reason = "the six spare flops used for LEVEL_FLOOR are renamed to the patched synthesis's u_floor.floor register so that equivalence maps them by name; an instance name is on no mask, and each keeps the master, place, orientation and clock leaf of its spare"
