@@ -658,3 +658,134 @@ review of the grade are listed with them.
        was made.
      - ``signoff lock``, sign-off ``bench`` of all four runs
 
+7. Spare cell and ECO review
+----------------------------
+
+The plan of release 2.1 (specification, section 14, as first written) was
+reviewed against the requirements and the rest of the specification alone,
+with the base top's first routed layout with spares at hand. The review
+worked the spare counts and distances, the tie loads, scan, clock and reset
+of the spare flops, the ECO's logic on the base's timing at 125 MHz, the
+AHB behaviour of 0x0138 and the metal-only rules through the plan, and
+found the seven faults T1 to T7. The findings S1 to S5 of the
+architecture's own review of the release are listed with them.
+
+.. list-table:: Spare cell and ECO review findings
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - case
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - T1
+     - The ECO's nets between spare modules run 450 um and more, and the
+       floor bits about 1.6 mm, from size-1 spares, which gives 2 to 3 ns
+       transitions against the 0.85 ns limit; the plan places no repeater.
+     - high
+     - The mapping puts a spare ``buf_4`` beside the driver of every net
+       over 600 um while buffers near it last (eight used). A second
+       buffer in each module was not added: the module and the rule were
+       fixed before the ECO was planned and are not changed for it. The
+       remaining transitions are misses of the ECO top (section 14.9).
+     - sign-off ``electrical`` of ``stawell_eco`` and
+       ``stawell_eco_125``, ``signoff/pending``
+   * - T2
+     - The compare reads the FIFO's write data, in which ``est_write``
+       gates the level, so ``est_valid`` to the status bits through the
+       compare is a one-cycle path that the two-cycle exception cannot
+       cover.
+     - medium
+     - No fix at the cut: the base netlist merges the gate into the level
+       bits' last cells, so no base net carries the ungated level. The
+       path stays one cycle and is listed as a miss of the ECO top.
+     - sign-off ``slack`` of the ECO top, ``signoff/pending``
+   * - T3
+     - The response override sits on one-cycle paths with +1.75 to
+       +2.06 ns, and only one spare module lies within 100 um of the
+       ``rsp_rdata`` registers.
+     - medium
+     - Spare regions for the register block and the FIFO were not added,
+       since that would shape the rule for this ECO. The mapping keeps the
+       override's cells in a zone around the register block; what is
+       still late is listed.
+     - sign-off ``slack`` of the ECO top, ``signoff/pending``
+   * - T4
+     - Renamed flops read as six cells removed and six added in the frozen
+       check, against goals of 0.
+     - medium
+     - The six old and new names stand under the frozen table's
+       exceptions with their reason, and the two goals are exactly 6.
+       ``make check-metal-only`` compares cells by master, place and
+       orientation with the rename list.
+     - sign-off ``frozen`` and ``goals`` of the ECO top,
+       ``make check-metal-only``
+   * - T5
+     - On the ECO top the spare map check would miss the renamed flops and
+       could fail the distance rule.
+     - low
+     - The check reads the used list with the new names and counts used
+       spares in the distance rule; the rule is the base's.
+     - ``make check-spares-top`` in ``checks-eco``
+   * - T6
+     - The SRAM cells hold resistor markers on Metal1 to Metal3 (purpose
+       29), which section 14.5 neither allows to change nor requires to
+       equal the base.
+     - low
+     - The metal-only check takes every purpose of Metal1 and above as
+       changeable and compares every cell definition below Metal1; the
+       SRAM cells come from the kit's GDS in both tops.
+     - ``make check-metal-only``
+   * - T7
+     - A setup multicycle alone moves the hold check by a cycle.
+     - low
+     - The exception gives ``-setup 2`` and ``-hold 1`` on the same
+       points, with its reason.
+     - sign-off ``slack`` (hold) of the ECO top, ``constraints/
+       level_floor_eco.sdc``
+   * - S1
+     - A compare at the FIFO's read would change a word while it is
+       presented.
+     - high
+     - The compare is made at the FIFO's write only; a floor applies to
+       estimates written after it takes effect.
+     - testbench test ``floor`` of the patched bench (a word held with
+       ``m_est_ready`` low keeps its status)
+   * - S2
+     - The compare of spare gates may not fit the level path in one
+       cycle.
+     - high
+     - The level-to-FIFO class is measured on the base; the paths from
+       the level's sources to the status bits take two cycles in the
+       ECO's constraints, after a proof that the sources never change at
+       the edge before an estimate write.
+     - ``make mutant-proofs`` (``level_sources``), and its early-write
+       mutant failing; ``make path-classes``; ECO top ``slack``
+   * - S3
+     - The spare flops' clock and reset: full leaves, gated leaves near
+       the FIFO, a lane's reset or the raw pin.
+     - high
+     - Spare flops hang on the ungated ``dsp_clk`` net before the tree and
+       are stitched into the chains in the base; the floor's reset comes
+       from the register block's synchronized reset through a spare
+       buffer.
+     - ``make check-clock``, ``check-scan`` on the ECO top, sign-off
+       ``electrical``; the patched bench's reset and power-cycle cases
+   * - S4
+     - Spare inputs tied to the level's few ties would fail fanout and
+       slew, and repair would buffer them.
+     - medium
+     - Each module has its own ties of at most 8 loads; ties and tie nets
+       are dont_touch.
+     - sign-off ``electrical`` of both levels, ``make check-spares``
+   * - S5
+     - The reused flops' names in equivalence and in the metal-only
+       comparison.
+     - medium
+     - The six flops take the patched synthesis' names; the metal-only
+       check matches cells by master, place and orientation with the
+       rename list.
+     - sign-off ``equiv`` of the ECO top, ``make check-equivalence-eco``
+       and its fault ``floor_bits_swapped``, ``make check-metal-only``
+

@@ -11,8 +11,11 @@ placed between the channelizer on its north edge and the burst demodulator
 on its south edge. Release 2.0 is one layout signed off at two speed grades
 of the processing clock ``dsp_clk``, 115 MHz and 125 MHz, with the
 function, ports, outline, pin positions and power intent of release 1.3,
-so a chip floorplanned with release 1.3's abstract takes it in its place. The block contains four lane partitions on the switched
-supply VDD_SW. The rest of the block, which holds the templates, deadlines
+so a chip floorplanned with release 1.3's abstract takes it in its place.
+Release 2.1 adds spare cells to both levels and, in its ECO top, the
+``LEVEL_FLOOR`` register and weak estimates (sections 8 and 9), with
+release 2.0's ports, modes, outline, pin order and pin positions. The
+block contains four lane partitions on the switched supply VDD_SW. The rest of the block, which holds the templates, deadlines
 and registers, is on the always-on supply VDD. Ports, registers and sequences
 are specified in *Stawell-PTE interface*, cited below as the interface
 specification with its section, and the design in *Stawell-PTE
@@ -56,6 +59,12 @@ specification, section 7.8), as in release 1.3. The timing models and the
 netlist, SPEF and abstract serve both grades, since the grades differ in
 the clock alone; the chip applies the period and uncertainty of its grade,
 as the SDC files of that grade state.
+
+From release 2.1 on, ``make handoff`` builds the set from the ECO top with
+the parasitics of its 125 MHz sign-off, and the manifest records the
+verdicts of the ECO top and the lane at both grades. The ECO top's
+abstract and pins equal release 2.0's. Release 2.0's set is built by the
+same target in a checkout of its release commit ``cef509c``.
 
 Each timing model is written in a session of its own, with that corner's
 libraries alone and with the parasitics that sign-off extracted for that
@@ -526,8 +535,148 @@ not measured there. The bench releases ``dsp_rst_n`` 1 ns after a
 ``dsp_clk`` edge, which is why both measured releases sit 1 ns below the
 upper bound.
 
-8. Models behind the views
---------------------------
+8. Level floor
+--------------
+
+The ECO top of release 2.1 adds the register below, with which software
+marks estimates of a low peak level as weak (interface specification,
+sections 8 and 8.1).
+
+.. table:: Register of the ECO top
+
+   ========= ============== ====== ===== ==================================================
+   offset    name           access reset fields
+   ========= ============== ====== ===== ==================================================
+   0x0138    LEVEL_FLOOR    RW     0     [5:0] level floor, [31:6] read 0 and ignored
+                                         on writes
+   ========= ============== ====== ===== ==================================================
+
+An estimate whose level (``m_est_data[5:0]``) is below the floor is written
+into the result FIFO with status 3 (weak). Every other field is that of the
+estimate. A floor of 0 makes no estimate weak, and missed and rejected
+reports are unchanged at any floor (interface specification, sections 5.4
+and 6). The burst demodulator must accept status 3 before software sets a
+floor above 0.
+
+The level is compared with the floor only when the FIFO writes the word.
+A new floor applies to every estimate written into the FIFO after the
+register write takes effect in the ``dsp_clk`` domain, which is before the
+write's AHB response. Words already queued in the FIFO and the word
+presented at the port never change. Whether an estimate written in the same
+``dsp_clk`` cycle as the register write sees the old or the new floor is
+free. Estimates are written only while a batch runs, so a floor written
+while ``STATUS.BUSY`` is 0 and ``CTRL.HOLD`` is set applies to the whole
+next batch.
+
+The floor is a ``dsp_clk`` register. ``dsp_rst_n`` clears it to 0, so
+software must write it again after that reset. ``hresetn`` and a lane
+power cycle leave it unchanged.
+
+In release 2.0 and the release 2.1 base, 0x0138 is unmapped, and every
+access to it ends with ERROR and has no effect. ``ID`` reads 0x5354_0001
+in all three, so software finds the register by reading 0x0138, which
+answers OKAY with the floor (0 after reset) in the ECO top alone. The read
+must be made while ``HSTATUS.DSP_IN_RESET`` is clear, because every access
+to a ``dsp_clk`` register ends with ERROR while that flag is set. The
+responses are given below.
+
+.. table:: Responses at 0x0138
+
+   ==================== ================================= ===============================
+   design               word read                         word write
+   ==================== ================================= ===============================
+   release 2.0          ERROR                             ERROR, no effect
+   release 2.1 base     ERROR                             ERROR, no effect
+   release 2.1 ECO top  OKAY, floor in bits 5:0           OKAY, bits 5:0 loaded
+   ==================== ================================= ===============================
+
+9. Spare cells
+--------------
+
+Both levels of release 2.1 contain spare modules for later metal-only
+ECOs. A module holds 19 cells on two adjacent rows: two scan flops
+(``sg13g2_sdfrbp_1``), two each of ``sg13g2_mux2_1``, ``sg13g2_nand2_1``,
+``sg13g2_nor2_1`` and ``sg13g2_inv_1``, one each of ``sg13g2_a22oi_1``,
+``sg13g2_xor2_1``, ``sg13g2_buf_4`` and ``sg13g2_dlygate4sd3_1``, and five
+ties (four ``sg13g2_tielo`` and one ``sg13g2_tiehi``) that hold the
+module's own inputs. The flops are clocked from the ungated ``dsp_clk``
+net, have their reset pins on the module's tie high and sit in the level's
+scan chains, so a used flop changes no chain. Every output is open except
+a flop's ``Q``, which feeds the next element of its chain.
+The module, the distribution rule and the tie-off are given in the
+specification, sections 14.1 to 14.3. A later ECO must keep to the
+metal-only rules of its section 14.5, in which no cell is added, removed,
+moved or resized and no layer below ``Metal1`` changes.
+
+The top's modules are spread over six regions, as below. The gates are
+counted by kind, the buffers are ``sg13g2_buf_4`` and the delay cells
+``sg13g2_dlygate4sd3_1``.
+
+.. table:: Spare cells of the top by region
+
+   =============== ======= ===== ==== ==== ==== ==== ===== ==== ======= ===== ====
+   region          modules flops mux2 nand nor  inv  a22oi xor2 buffers delay ties
+   =============== ======= ===== ==== ==== ==== ==== ===== ==== ======= ===== ====
+   ``north``       10      20    20   20   20   20   10    10   10      10    50
+   ``spine_west``  4       8     8    8    8    8    4     4    4       4     20
+   ``spine_east``  4       8     8    8    8    8    4     4    4       4     20
+   ``hub_south``   4       8     8    8    8    8    4     4    4       4     20
+   ``hub_channel`` 8       16    16   16   16   16   8     8    8       8     40
+   ``ahb``         1       2     2    2    2    2    1     1    1       1     5
+   top             31      62    62   62   62   62   31    31   31      31    155
+   =============== ======= ===== ==== ==== ==== ==== ===== ==== ======= ===== ====
+
+Each lane has one region, ``core``, with the modules below on a grid of
+four columns and two lines. The four lanes are instances of one layout, so
+each holds the same spares at the same places within the lane.
+
+.. table:: Spare cells of a lane
+
+   =============== ======= ===== ==== ==== ==== ==== ===== ==== ======= ===== ====
+   region          modules flops mux2 nand nor  inv  a22oi xor2 buffers delay ties
+   =============== ======= ===== ==== ==== ==== ==== ===== ==== ======= ===== ====
+   ``core``        8       16    16   16   16   16   8     8    8       8     40
+   =============== ======= ===== ==== ==== ==== ==== ===== ==== ======= ===== ====
+
+The level floor ECO uses 67 spares of the top and none of the lane. They
+are given below by region and kind, with the spares of each kind that
+remain free in the ECO top. Ties are not counted.
+
+.. table:: Spares used by the level floor ECO
+
+   =============== ===== ==== ==== ==== ==== ===== ==== ======= ===== =====
+   region          flops mux2 nand nor  inv  a22oi xor2 buffers delay cells
+   =============== ===== ==== ==== ==== ==== ===== ==== ======= ===== =====
+   ``north``       1     3    --   --   --   --    --   2       --    6
+   ``spine_west``  5     8    4    8    --   3     1    4       --    33
+   ``spine_east``  --    --   --   --   --   --    --   --      --    0
+   ``hub_south``   --    1    3    4    2    2     --   1       --    13
+   ``hub_channel`` --    --   3    4    --   2     --   --      --    9
+   ``ahb``         --    2    --   2    --   1     --   1       --    6
+   used            6     14   10   18   2    8     1    8       0     67
+   free            56    48   52   44   60   23    30   23      31    367
+   =============== ===== ==== ==== ==== ==== ===== ==== ======= ===== =====
+
+The west spine and the AHB region, which lie around the register block,
+have no ``mux2``, ``nor`` or buffer left. A later ECO near the register
+block therefore takes those kinds from the north band or the hub's south
+band, with the longer nets that follow.
+
+The spare map check (``make check-spares``) writes one row for every spare
+cell of a level, with its level, region, module, instance, master,
+placement point (``x_um``, ``y_um``, in um from the level's south-west
+corner), orientation and state (used or free). It writes
+``build/checks/spares/stawell.tsv`` and
+``build/checks/spares/stawell_lane.tsv`` for the base, and ``make
+checks-eco`` writes the ECO top's, with its used spares, under
+``build/checks/eco/spares``. These tables are generated, not committed,
+and the target regenerates them on every build. The counts above were
+taken from them. The ECO top's used spares, with the ECO cell that each
+one takes and the new names of the six flops, are listed in
+``build/stawell_eco/spares_used.tsv``, which ``make eco`` writes.
+
+10. Models behind the views
+---------------------------
 
 The SRAMs are the kit's ``RM_IHPSG13_1P_512x64_c2_bm_bist`` and
 ``RM_IHPSG13_1P_512x32_c2_bm_bist``. Their Liberty views exist at the slow,
@@ -541,8 +690,8 @@ which follow the kit's datasheet for the ports the block uses, not the
 kit's own Verilog. The lanes are black boxes in the top's LVS and DRC and
 are checked in their own sign-off run, at the GDS that the top uses.
 
-9. Not checked
---------------
+11. Not checked
+---------------
 
 - The chip-level flat timing with these models, and the models' accuracy
   beyond the block's ports, are not the block's to check.
@@ -550,3 +699,6 @@ are checked in their own sign-off run, at the GDS that the top uses.
   the top's DRC run (they run on one core and took over half an hour).
 - No silicon, no SPICE-level simulation and no dynamic IR drop analysis
   were run.
+- The free spares of the top and the lane's spares were used by no ECO.
+  Only their placement, ties, clock, scan and reach were checked, by the
+  spare map check and the scan and clock checks.

@@ -2,6 +2,88 @@
 .. release_notes.rst : releases of the block
 .. ==========================================================================
 
+Stawell-PTE release 2.1
+=======================
+
+1. Release
+----------
+
+Release 2.1 of ``stawell`` is release 2.0 with spare modules laid out in
+both levels, which forms the 2.1 base and is signed off at both grades,
+and a first metal-only ECO on the base top that adds the ``LEVEL_FLOOR``
+register and weak estimates (specification, section 14). ``make
+signoff`` builds the lane and the base top from the RTL, runs the ECO on
+the base top's routed database, and runs the sign-off of all six
+configurations (the lane, the base top and the ECO top, each at 115 and
+125 MHz) and every own check on both tops.
+
+[[SIGNOFF STATUS]]
+
+Every miss of the ECO top stands in ``signoff/pending`` with its figure.
+The misses are setup from ``est_valid`` to the FIFO's status bits through
+the spare compare, and slew on the long nets driven by size-1 spares. The
+spare module and its distribution rule were fixed before the ECO was
+planned and were not changed for it. While the ECO top is not signed off, release 2.0
+stays the released block. Release 2.0 is rebuilt by ``make signoff`` in a
+checkout of its release commit ``cef509c``, and ``make handoff`` there
+builds its hand-off set.
+
+2. Changes since release 2.0
+----------------------------
+
+*For the chip.* Offset 0x0138 answers OKAY only in the ECO top, where it
+is ``LEVEL_FLOOR`` (RW, bits 5:0, reset 0). An estimate whose level is
+below the floor is written into the result FIFO with status 3 (weak), a
+floor of 0 disables it, and missed and rejected reports are unchanged. A
+floor applies to estimates written into the FIFO after its write takes
+effect, and words already queued or at the port never change (interface
+specification, sections 5.4, 6 and 8.1). In the base, as in release 2.0,
+every access to 0x0138 ends with ERROR, so software can find the feature
+by reading that offset. Ports, modes, memories, partitions, outline, pin
+order and pin positions are those of release 2.0, and ``make handoff``
+builds the set from the ECO top.
+
+*Spares.* The top holds 31 spare modules (589 cells) and each lane 8 (152
+cells), placed by region before global placement and fixed. Their flops
+lengthen the top's four scan chains by 15 or 16 flops each and each lane
+chain by 4. The spare map check (``make check-spares``) holds their ties,
+open outputs, scan connection and reach in both levels, and the
+integration notes, section 9, give the spares of each region and kind.
+
+*Hold repair.* The clock tree stage now advances each SRAM clock by the
+hold slack of its inputs, until the worst hold slack into its SRAMs
+reaches 0.10 ns at both the fast and the slow corner, with release 2.0's
+0.20 ns as the least advance. In the flow's figures this takes the top's
+hold buffers from 262 to 165, those on SRAM inputs from 74 to 2, and each
+lane's from 11 to 10.
+
+*ECO.* The level floor logic is one module, ``level_floor``, synthesized
+from the spare masters alone and mapped onto 67 spares of the top: 6
+flops, 14 ``mux2``, 10 ``nand2``, 18 ``nor2``, 2 inverters, 8 ``a22oi``,
+1 ``xor2`` and 8 ``buf_4``. No cell is added, removed, moved or resized,
+and no layer below ``Metal1`` changes, which ``make check-metal-only``
+compares with the base. The RTL and testbench changes are patches in
+``eco/``, and the frozen RTL, testbench and scripts still build the base.
+The paths from the level's sources to the FIFO's status and level bits
+are two-cycle paths in the ECO's constraints alone, after a proof that
+those sources are stable for two cycles before every estimate write.
+
+3. Figures
+----------
+
+The figures of the base and the ECO top are given below against release
+2.0.
+
+[[FIGURES]]
+
+4. Known limits
+---------------
+
+Those of release 2.0 stand, with the ECO top's misses of section 1. In
+the ECO top the west spine and the AHB region have no ``mux2``, ``nor2``
+or buffer spare left, so a later ECO near the register block takes them
+from farther regions.
+
 Stawell-PTE release 2.0
 =======================
 

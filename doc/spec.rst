@@ -347,8 +347,13 @@ The SRAM clock pins are advanced on purpose. An SRAM input needs 0.32 to
 the read path is the tightest in the block (section 9.1) and the inputs
 have over 1 ns of setup in hand. After the tree is built, each SRAM's leaf
 clock buffer is moved to the first tree net of the same polarity that runs
-at least 0.2 ns ahead of it at the fast corner, and tree buffers that the
-move leaves without loads are removed. Hold repair then works to a margin
+at least 0.2 ns ahead of it at the fast corner, and far enough ahead at
+both corners to bring the worst hold slack into its SRAMs to 0.10 ns, and
+tree buffers that the move leaves without loads are removed. The need is
+measured from the inputs' own hold slack from release 2.1 on, since the
+registers that drive an SRAM sit on other branches than its leaf (run
+record "Hold repair of release 2.1's base"). The SRAM inputs then keep at
+least 1.6 ns of setup at 125 MHz. Hold repair then works to a margin
 of 0.03 ns over the 50 ps uncertainty, on the same extracted wires as
 sign-off (run record "Hold repair of both levels").
 
