@@ -268,19 +268,23 @@ test-long: sim-wrap
 
 # Both levels and the ECO top to GDS, then a whole sign-off run of each at
 # each grade: the lane at both grades side by side first, since each top's
-# run needs the lane's verdict at its grade, then the base top at both
-# grades side by side, then the ECO top, then the own checks of the base
-# and of the ECO top. SIGNOFF_FLAGS may add --record or --release.
+# run needs the lane's verdict at its grade, then the base and ECO tops at
+# both grades, then the own checks of the base and of the ECO top side by
+# side. SIGNOFF_FLAGS may add --record or --release.
 SIGNOFF_FLAGS ?=
 SIGNOFF_LANES := stawell_lane stawell_lane_125
 SIGNOFF_TOPS  := stawell_125 stawell
 SIGNOFF_ECOS  := stawell_eco_125 stawell_eco
 
-# $(call signoff_pair,NAME NAME): both runs in the background, each logged
-# beside its build, and the status of each
+# $(call signoff_pair,NAMES,THREADS): the runs side by side in the
+# background, each logged beside its build, and the status of each. The
+# base and ECO tops need only the lane's verdict, so their four runs go
+# together, on fewer threads each.
+SIGNOFF_TOP_THREADS := 3
+
 define signoff_pair
 	for name in $(1); do \
-	  signoff run signoff/$$name.toml -j $(THREADS) $(SIGNOFF_FLAGS) > build/signoff_$$name.log 2>&1 & \
+	  signoff run signoff/$$name.toml -j $(2) $(SIGNOFF_FLAGS) > build/signoff_$$name.log 2>&1 & \
 	  eval "pid_$$name=$$!"; \
 	done; \
 	for name in $(1); do \
@@ -293,11 +297,13 @@ endef
 signoff: $(LANE)/final.gds $(TOP)/final.gds views-top $(ECO)/final.gds views-eco
 	@if test -n "$(DRY_RUN)"; then echo "signoff: not started in a dry run"; exit 0; fi; \
 	  failed=""; \
-	  $(call signoff_pair,$(SIGNOFF_LANES)); \
-	  $(call signoff_pair,$(SIGNOFF_TOPS)); \
-	  $(call signoff_pair,$(SIGNOFF_ECOS)); \
-	  $(MAKE) --no-print-directory -k -j2 CHECK_THREADS=1 checks || failed="$$failed checks"; \
-	  $(MAKE) --no-print-directory -k -j2 CHECK_THREADS=1 checks-eco || failed="$$failed checks-eco"; \
+	  $(call signoff_pair,$(SIGNOFF_LANES),$(THREADS)); \
+	  $(call signoff_pair,$(SIGNOFF_TOPS) $(SIGNOFF_ECOS),$(SIGNOFF_TOP_THREADS)); \
+	  $(MAKE) --no-print-directory -k -j2 CHECK_THREADS=1 checks > build/checks.log 2>&1 & \
+	  checks=$$!; \
+	  $(MAKE) --no-print-directory -k -j2 CHECK_THREADS=1 checks-eco > build/checks_eco.log 2>&1 || failed="$$failed checks-eco"; \
+	  wait $$checks || failed="$$failed checks"; \
+	  tail -40 build/checks.log build/checks_eco.log; \
 	  test -z "$$failed" || { echo "signoff: failed:$$failed"; exit 1; }
 
 # The supply taps of the top and the landings of the lane, as [power]
