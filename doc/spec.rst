@@ -1525,10 +1525,13 @@ and refusal logic see a mapped RW register. That changes nothing else.
 
 The change holds the six flops with their hold multiplexers, the 16-bit
 address decode, the read-back, the error clear, a 6-bit comparison and the
-status bits. Synthesized from the spare masters alone it takes 76 cells:
-6 flops, 6 ``mux2``, 28 ``nand2``, 16 ``nor2``, 16 inverters and 4
-``a22oi``, against 62, 62, 62, 62, 62 and 31 spares of those kinds at the
-top. The six flops are spare flops,
+status bits. Synthesized from the spare masters alone (with ``and2`` and
+``or2``, which a spare ``mux2`` with one data input on a tie builds) it
+takes 59 cells: 6 flops, 12 ``mux2``, 15 ``nand2``, 18 ``nor2``, 3
+inverters, 3 ``a22oi``, one ``and2`` and one ``or2``. A spare ``a22oi``
+with ``B1`` and ``B2`` left on their tie stands for a ``nand2``, and a
+``nor2`` or an ``xor2`` with one input on a tie for an inverter. The top
+holds 62 spares of each two-a-module kind and 31 of the others. The six flops are spare flops,
 already clocked from ungated ``dsp_clk`` leaves and in a chain. Their
 ``RESET_B`` moves from the module's ``high0`` to the register block's
 synchronized reset, through a spare ``sg13g2_buf_4`` where that net is at
@@ -1543,8 +1546,12 @@ still builds the base. The ECO stage then runs these steps.
 
 1. ``level_floor.sv`` is synthesized alone, with the spare masters as the
    only cells allowed.
-2. Each of its cells is mapped to a free spare of the same master nearest
-   to the pins it connects.
+2. Each of its cells is mapped to a free spare of its master, or of a
+   master that stands for it, within a zone: the compare near the FIFO's
+   cut points, the response override near the register block's, the rest
+   near the other ports. Annealing with a fixed seed then shortens the
+   nets, and a spare ``buf_4`` beside its driver takes each net over
+   600 um while buffers near the driver last.
 3. The six spare flops are renamed to the names that the patched
    synthesis gives the floor register. An instance name is on no mask.
 4. On the base top's routed database, with every object found by query,
@@ -1618,3 +1625,21 @@ or free).
 The hand-off set is built from the ECO top, and its abstract and pins equal
 release 2.0's. Release 2.0 stays rebuildable, since ``make signoff`` in a
 checkout of its release commit ``cef509c`` rebuilds it.
+
+14.9 Outcome of the ECO
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO was made with spares alone and passes the metal-only check, the
+frozen comparison and equivalence to the patched RTL, but it does not meet
+timing and transition limits. The ECO's nets between spare modules run
+450 um and more, and six floor bits and the response override cross
+1.1 to 2 mm between the AHB slave, the register block and the FIFO, all
+driven by size-1 spares except where one of the eight free ``buf_4`` near
+a driver takes the net. ``est_valid`` reaches the FIFO's status bits
+through the compare in one cycle (design review, T2), which the two-cycle
+exception does not cover. The misses stand in ``signoff/pending`` with
+their figures, and release 2.0 stays the released block. The spare module
+and rule are not changed for this ECO. A later ECO of this kind needs
+spares nearer the logic that it changes, or a buffer in each module
+beside the gates.
+

@@ -9,6 +9,7 @@ import sys
 PHYSICAL = re.compile(r"^sg13g2_(fill|decap|antennanp)")
 TREE     = re.compile(r"^(clkbuf_|clkload|clock_trunk_|clock_tap_)")
 HOLD     = re.compile(r"^hold\d+$")
+SPARE    = re.compile(r"^spare_[a-z_]+_\d+_[a-z]+\d$")
 
 
 def components(path):
@@ -32,7 +33,7 @@ def components(path):
 
 
 def count(path, blocks):
-    kinds = {"logic": 0, "tree": 0, "hold": 0, "sram": 0, "block": 0}
+    kinds = {"logic": 0, "tree": 0, "hold": 0, "spare": 0, "sram": 0, "block": 0}
     for name, master in components(path).items():
         if master in blocks:
             kinds["block"] += 1
@@ -44,6 +45,8 @@ def count(path, blocks):
             kinds["tree"] += 1
         elif HOLD.match(name):
             kinds["hold"] += 1
+        elif SPARE.match(name.replace("\\", "")):
+            kinds["spare"] += 1
         else:
             kinds["logic"] += 1
     return kinds
@@ -63,13 +66,17 @@ def main():
         sys.exit(f"{args.top}: no instance of {args.lane_master}")
 
     rows = [("lane, each", lane), ("top", top)]
-    total = {kind: top[kind] + lanes * lane[kind] for kind in ("logic", "tree", "hold", "sram")}
+    total = {kind: top[kind] + lanes * lane[kind] for kind in ("logic", "tree", "hold", "spare", "sram")}
     rows.append((f"block ({lanes} lanes and top)", total))
 
-    print(f"{'level':28} {'logic':>8} {'tree':>6} {'hold':>6} {'all':>8} {'SRAMs':>6}")
+    # Spare cells, ties included, count apart from the logic. An ECO's used
+    # spare gates keep their names and count here; its renamed spare flops
+    # count as logic.
+    print(f"{'level':28} {'logic':>8} {'tree':>6} {'hold':>6} {'spare':>6} {'all':>8} {'SRAMs':>6}")
     for label, kinds in rows:
-        cells = kinds["logic"] + kinds["tree"] + kinds["hold"]
-        print(f"{label:28} {kinds['logic']:8,} {kinds['tree']:6,} {kinds['hold']:6,} {cells:8,} {kinds['sram']:6}")
+        cells = kinds["logic"] + kinds["tree"] + kinds["hold"] + kinds["spare"]
+        print(f"{label:28} {kinds['logic']:8,} {kinds['tree']:6,} {kinds['hold']:6,} {kinds['spare']:6,} "
+              f"{cells:8,} {kinds['sram']:6}")
 
 
 if __name__ == "__main__":
