@@ -91,3 +91,15 @@ $(ECO)/final.gds: $(ECO)/final.def $(LANE)/final.gds $(LANE)/stawell_lane.lef fl
 sim-xcheck-eco: eco-src
 	@$(MAKE) --no-print-directory sim-xcheck SIM_RTL=$(ECO_SRC)/rtl SIM_BENCH=$(ECO_SRC)/tb \
 	  $(if $(filter command line,$(origin SIM_DIR)),,SIM_DIR=build/bench_eco)
+
+# ============================================================================
+# Picture
+# ============================================================================
+
+# The ECO top's west half, from the AHB slave to the FIFO, with the cells'
+# outlines and its used spares marked
+runs/stawell_eco_route.png: $(ECO)/final.gds $(ECO)/spares_used.tsv scripts/eco_picture.py
+	klayout -zz -r scripts/eco_picture.py -rd gds=$(ECO)/final.gds -rd used=$(ECO)/spares_used.tsv -rd out=$@ \
+	  -rd area="400 0 3500 1005" -rd width=1400 > $(ECO)/picture.log 2>&1 || { tail -5 $(ECO)/picture.log; exit 1; }
+	tail -1 $(ECO)/picture.log
+
