@@ -4,6 +4,7 @@
 
 LANE := build/stawell_lane
 TOP  := build/stawell
+ECO  := build/stawell_eco
 WORK := build/flow
 
 LANE_RTL := rtl/pkg/stawell_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/lane/*.sv))

@@ -789,3 +789,11 @@ architecture's own review of the release are listed with them.
      - sign-off ``equiv`` of the ECO top, ``make check-equivalence-eco``
        and its fault ``floor_bits_swapped``, ``make check-metal-only``
 
+The speed grade review's V2 said that the test pins are timed in scan
+shift alone. The top's limits also give them 20% of ``dsp_clk`` in the
+functional modes, and the kit's scan flops check ``SCD`` whatever
+``scan_en`` holds, so ``scan_in[15]`` into the first flop of lane 2's
+chain is release 2.0's worst flat setup path in ``func`` at both grades.
+The flat run applies the lanes' ``scan_en`` case value (all 973 ``SCE``
+pins of lane 2 at 0), so no case value was missing. Section 13.2 of the
+specification is corrected, and the path keeps its budget.

@@ -1105,8 +1105,14 @@ sign-off at the same grade.
 Every path in one ``dsp_clk`` cycle loses 0.674 ns of slack at 125 MHz
 (0.695 ns of period less 0.021 ns of uncertainty). The port budgets stay
 in nanoseconds, as the neighbours give them, so the time left inside the
-block shrinks as below. The test pins are timed in scan shift alone, on
-the 50 ns shift clock with 20% of it outside, in both grades.
+block shrinks as below. The test pins get 20% of their clock outside in
+every mode: of the 50 ns shift clock in scan shift, and of ``dsp_clk`` in
+the functional modes (1.6 ns at 125 MHz), where ``scan_en`` is held low
+but the kit's scan flops still check setup and hold at ``SCD``. So a path
+from ``scan_in`` to the first flop of a lane's chain is timed in ``func``
+with 6.4 ns inside the block, and it was the worst flat setup path of
+release 2.0 at both grades (+0.448 ns at 125 MHz, run record "Release
+2.1").
 
 .. table:: Port budgets at 125 MHz
 

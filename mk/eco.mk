@@ -4,7 +4,7 @@
 
 ECO_PATCHES := eco/level_floor_rtl.patch $(wildcard eco/level_floor_bench.patch)
 ECO_SRC     := build/eco/src
-ECO         := build/stawell_eco
+ECO         ?= build/stawell_eco
 
 # ============================================================================
 # Patched copy of the RTL and testbench
