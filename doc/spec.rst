@@ -353,7 +353,7 @@ tree buffers that the move leaves without loads are removed. The need is
 measured from the inputs' own hold slack from release 2.1 on, since the
 registers that drive an SRAM sit on other branches than its leaf (run
 record "Hold repair of release 2.1's base"). The SRAM inputs then keep at
-least 1.6 ns of setup at 125 MHz. Hold repair then works to a margin
+least 2.1 ns of setup at 125 MHz. Hold repair then works to a margin
 of 0.03 ns over the 50 ps uncertainty, on the same extracted wires as
 sign-off (run record "Hold repair of both levels").
 
