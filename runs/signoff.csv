@@ -5,19 +5,19 @@ stawell,bench_power_heavy_end_ns,673853
 stawell,bench_power_heavy_start_ns,669588
 stawell,bench_power_load_end_ns,919313
 stawell,bench_power_load_start_ns,915050
-stawell,cell_area_um2,559895
+stawell,cell_area_um2,570456
 stawell,core_area_um2,5.18419e+06
 stawell,die_area_um2,5.46965e+06
 stawell,excepted_endpoints,10434
 stawell,exceptions,10
-stawell,hold_slack_ns,0.039384
+stawell,hold_slack_ns,0.032748
 stawell,max_delays_ns,16.19
 stawell,period_ns,8.695
-stawell,power_mw,104.734
-stawell,setup_slack_ns,0.996602
+stawell,power_mw,105.859
+stawell,setup_slack_ns,1.17521
 stawell,synth_cells,17356
-stawell,timed_endpoints,66669
-stawell,wire_length_um,3.40263e+06
+stawell,timed_endpoints,66908
+stawell,wire_length_um,3.40669e+06
 stawell-eco,bench_burst_interval_cycles,8350
 stawell-eco,bench_lane_cycles,33234
 stawell-eco,bench_power_heavy_end_ns,673853
@@ -43,52 +43,92 @@ stawell_125,bench_power_heavy_end_ns,620293
 stawell_125,bench_power_heavy_start_ns,616308
 stawell_125,bench_power_load_end_ns,846213
 stawell_125,bench_power_load_start_ns,842228
-stawell_125,cell_area_um2,559895
+stawell_125,cell_area_um2,570456
 stawell_125,core_area_um2,5.18419e+06
 stawell_125,die_area_um2,5.46965e+06
 stawell_125,excepted_endpoints,10434
 stawell_125,exceptions,10
-stawell_125,hold_slack_ns,0.039384
+stawell_125,hold_slack_ns,0.032748
 stawell_125,max_delays_ns,14.8
 stawell_125,period_ns,8
-stawell_125,power_mw,114.017
-stawell_125,setup_slack_ns,0.461602
+stawell_125,power_mw,115.255
+stawell_125,setup_slack_ns,0.580388
 stawell_125,synth_cells,17356
-stawell_125,timed_endpoints,66669
-stawell_125,wire_length_um,3.40263e+06
+stawell_125,timed_endpoints,66908
+stawell_125,wire_length_um,3.40669e+06
+stawell_eco,bench_burst_interval_cycles,8350
+stawell_eco,bench_lane_cycles,33234
+stawell_eco,bench_power_heavy_end_ns,673853
+stawell_eco,bench_power_heavy_start_ns,669588
+stawell_eco,bench_power_load_end_ns,919313
+stawell_eco,bench_power_load_start_ns,915050
+stawell_eco,cell_area_um2,570456
+stawell_eco,core_area_um2,5.18419e+06
+stawell_eco,die_area_um2,5.46965e+06
+stawell_eco,excepted_endpoints,10494
+stawell_eco,exceptions,12
+stawell_eco,hold_slack_ns,0.032437
+stawell_eco,max_delays_ns,16.19
+stawell_eco,multicycles,3
+stawell_eco,period_ns,8.695
+stawell_eco,power_mw,105.89
+stawell_eco,setup_slack_ns,-1.49089
+stawell_eco,synth_cells,17375
+stawell_eco,timed_endpoints,66956
+stawell_eco,wire_length_um,3.46095e+06
+stawell_eco_125,bench_burst_interval_cycles,8350
+stawell_eco_125,bench_lane_cycles,33234
+stawell_eco_125,bench_power_heavy_end_ns,620293
+stawell_eco_125,bench_power_heavy_start_ns,616308
+stawell_eco_125,bench_power_load_end_ns,846213
+stawell_eco_125,bench_power_load_start_ns,842228
+stawell_eco_125,cell_area_um2,570456
+stawell_eco_125,core_area_um2,5.18419e+06
+stawell_eco_125,die_area_um2,5.46965e+06
+stawell_eco_125,excepted_endpoints,10494
+stawell_eco_125,exceptions,12
+stawell_eco_125,hold_slack_ns,0.032437
+stawell_eco_125,max_delays_ns,14.8
+stawell_eco_125,multicycles,3
+stawell_eco_125,period_ns,8
+stawell_eco_125,power_mw,115.289
+stawell_eco_125,setup_slack_ns,-2.16488
+stawell_eco_125,synth_cells,17375
+stawell_eco_125,timed_endpoints,66956
+stawell_eco_125,wire_length_um,3.46095e+06
 stawell_lane,bench_burst_interval_cycles,8350
 stawell_lane,bench_lane_cycles,33234
 stawell_lane,bench_power_heavy_end_ns,673853
 stawell_lane,bench_power_heavy_start_ns,669588
 stawell_lane,bench_power_load_end_ns,919313
 stawell_lane,bench_power_load_start_ns,915050
-stawell_lane,cell_area_um2,202460
+stawell_lane,cell_area_um2,204060
 stawell_lane,core_area_um2,438736
 stawell_lane,die_area_um2,624270
 stawell_lane,excepted_endpoints,0
 stawell_lane,exceptions,2
-stawell_lane,hold_slack_ns,0.043654
+stawell_lane,hold_slack_ns,0.032296
 stawell_lane,period_ns,8.695
-stawell_lane,power_mw,19.3439
-stawell_lane,setup_slack_ns,1.42856
+stawell_lane,power_mw,19.4145
+stawell_lane,setup_slack_ns,1.37347
 stawell_lane,synth_cells,14151
-stawell_lane,timed_endpoints,7077
-stawell_lane,wire_length_um,656013
+stawell_lane,timed_endpoints,7125
+stawell_lane,wire_length_um,656571
 stawell_lane_125,bench_burst_interval_cycles,8350
 stawell_lane_125,bench_lane_cycles,33234
 stawell_lane_125,bench_power_heavy_end_ns,620293
 stawell_lane_125,bench_power_heavy_start_ns,616308
 stawell_lane_125,bench_power_load_end_ns,846213
 stawell_lane_125,bench_power_load_start_ns,842228
-stawell_lane_125,cell_area_um2,202460
+stawell_lane_125,cell_area_um2,204060
 stawell_lane_125,core_area_um2,438736
 stawell_lane_125,die_area_um2,624270
 stawell_lane_125,excepted_endpoints,0
 stawell_lane_125,exceptions,2
-stawell_lane_125,hold_slack_ns,0.043654
+stawell_lane_125,hold_slack_ns,0.032296
 stawell_lane_125,period_ns,8
-stawell_lane_125,power_mw,21.0409
-stawell_lane_125,setup_slack_ns,0.754558
+stawell_lane_125,power_mw,21.1175
+stawell_lane_125,setup_slack_ns,0.699466
 stawell_lane_125,synth_cells,14151
-stawell_lane_125,timed_endpoints,7077
-stawell_lane_125,wire_length_um,656013
+stawell_lane_125,timed_endpoints,7125
+stawell_lane_125,wire_length_um,656571
