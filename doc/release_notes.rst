@@ -17,7 +17,12 @@ the base top's routed database, and runs the sign-off of all six
 configurations (the lane, the base top and the ECO top, each at 115 and
 125 MHz) and every own check on both tops.
 
-[[SIGNOFF STATUS]]
+Run 63, ``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout, gave
+SIGNOFF PASS for the lane and the base top at 115 and 125 MHz, with every
+own check of both levels passing, and SIGNOFF OPEN for the ECO top at
+both grades, whose failing items all stand in ``signoff/pending``. The
+release runs of the lane and the base top are recorded in the README and
+in ``runs/release_2_1.rst``.
 
 Every miss of the ECO top stands in ``signoff/pending`` with its figure.
 The misses are setup from ``est_valid`` to the FIFO's status bits through
@@ -64,9 +69,9 @@ flops, 14 ``mux2``, 10 ``nand2``, 18 ``nor2``, 2 inverters, 8 ``a22oi``,
 and no layer below ``Metal1`` changes, which ``make check-metal-only``
 compares with the base. The RTL and testbench changes are patches in
 ``eco/``, and the frozen RTL, testbench and scripts still build the base.
-The paths from the level's sources to the FIFO's status and level bits
-are two-cycle paths in the ECO's constraints alone, after a proof that
-those sources are stable for two cycles before every estimate write.
+The paths from the level's sources to the FIFO's status bits are
+two-cycle paths in the ECO's constraints alone, after a proof that those
+sources never change at the edge before an estimate write.
 
 3. Figures
 ----------
@@ -74,7 +79,22 @@ those sources are stable for two cycles before every estimate write.
 The figures of the base and the ECO top are given below against release
 2.0.
 
-[[FIGURES]]
+.. table:: Release 2.1 against release 2.0 (run 63 and run 54)
+
+   ================================= ================= ================= =================
+   figure                            release 2.0       2.1 base          2.1 ECO top
+   ================================= ================= ================= =================
+   top setup, 115 / 125 MHz          +0.997 / +0.462   +1.175 / +0.580   -1.491 / -2.165
+   top hold, fast corner             +0.039            +0.033            +0.032
+   lane setup, 115 / 125 MHz         +1.429 / +0.755   +1.373 / +0.699   as the base
+   lane hold                         +0.044            +0.032            as the base
+   power at 125 MHz, top with lanes  114.02 mW         115.25 mW         115.29 mW
+   worst combined IR drop            0.713%            0.756%            0.757%
+   placed cells, block               91,704            92,865 (1,197     92,865 (67 spares
+                                                       spares)           used)
+   hold buffers, top and lane        262 and 11        165 and 10        as the base
+   slew pins over 0.85 ns            0                 0                 119
+   ================================= ================= ================= =================
 
 4. Known limits
 ---------------
