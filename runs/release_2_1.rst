@@ -100,6 +100,15 @@ The table gives each run, what it changed and what it showed.
        -2.165 ns setup, 119 slew pins, the template via fault; all in
        ``signoff/pending``); layouts equal to runs 59 and E6
 
+Run 64 is ``signoff run --release`` on run 63's layout, each run with its
+own output folder: both lanes passed (31 checks, the record compared),
+and both base tops failed on ten fault entries alone, because the build
+folder had passed 3 GB with the ECO's and the checks' results, and
+sign-off's copies of the project left out the routed files that those
+entries read without listing them as needs. The entries list them now,
+and the base tops' faults were run again with ``--only faults``:
+14 of 14 passed at both grades (run 64, about 27 minutes each); every other check of those release runs had passed. The ECO configurations' release runs were not made.
+
 Run 63 started at commit ``33ce9af`` and stopped after both levels' and
 the ECO's layouts, because the sign-off rule read ``$(ECO)`` before the
 ECO's include defined it; it went on at ``10453fb``, which fixes only

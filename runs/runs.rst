@@ -62,6 +62,15 @@ SRAMs and lanes included.
    41    top    peak level   +0.334   0.000    +0.031   0         0     --         peak level ECO, run E1
    42    top    peak level   +0.422   0.000    +0.031   0         0     --         peak level ECO, run E2
    43    top    peak level   +0.424   0.000    +0.031   0         0     4,108,982  peak level ECO, run E3
+   57    lane   GDS, spares  +0.658   0.000    +0.031   0         0     443,220    release 2.1, run 57
+   57    top    GDS, spares  +0.417   0.000    +0.031   0         0     4,123,964  release 2.1, run 57
+   59    lane   GDS, spares  +0.658   0.000    +0.031   0         0     443,220    release 2.1, run 59
+   59    top    GDS, spares  +0.479   0.000    +0.036   0         0     4,118,252  release 2.1, run 59
+   E1    top    floor ECO    -10.379  --       +0.109   0         0     --         release 2.1, run E1
+   E2    top    floor ECO    -7.961   --       +0.121   0         0     --         release 2.1, run E2
+   E3    top    floor ECO    -4.150   --       +0.121   0         0     --         release 2.1, run E3
+   E5    top    floor ECO    -2.279   --       +0.160   0         0     --         release 2.1, run E5
+   E6    top    floor ECO    -2.443   --       +0.160   0         0     --         release 2.1, run E6
    ===== ====== ============ ======== ======== ======== ========= ===== ========== ==============================
 
 Run 5 is a clean rebuild of both levels by ``make signoff``, which gave
@@ -179,6 +188,27 @@ own, with nine bench runs.
    56    lane   all, release     +0.755    +0.044    0     0.050  PASS (125 MHz)
    56    top    all, release     +0.997    +0.039    0     0.528  PASS (115 MHz)
    56    top    all, release     +0.462    +0.039    0     0.570  PASS (125 MHz)
+   58    lane   all              +0.699    +0.032    0     0.060  FAIL (parasitics), 125 MHz
+   60    lane   all              +1.373    +0.032    0     0.056  FAIL (faults), 115 MHz
+   60    lane   all              +0.699    +0.032    0     0.060  FAIL (faults), 125 MHz
+   60    top    all              +1.175    +0.033    0     0.545  FAIL (levels), 115 MHz
+   60    top    all              +0.580    +0.033    0     0.590  FAIL (levels), 125 MHz
+   61    ECO    all              -2.004    +0.032    0     --     FAIL (bench, parasitics, slack,
+                                                                  electrical and more), 125 MHz
+   62    ECO    all              -2.165    +0.032    0     0.592  FAIL (slack, electrical, faults,
+                                                                  levels, record), 125 MHz
+   63    lane   all, recorded    +1.373    +0.032    0     0.056  PASS (115 MHz)
+   63    lane   all, recorded    +0.699    +0.032    0     0.060  PASS (125 MHz)
+   63    top    all, recorded    +1.175    +0.033    0     0.545  PASS (115 MHz)
+   63    top    all, recorded    +0.580    +0.033    0     0.590  PASS (125 MHz)
+   63    ECO    all, recorded    -1.491    +0.032    0     0.546  OPEN (slack, electrical, faults),
+                                                                  115 MHz
+   63    ECO    all, recorded    -2.165    +0.032    0     0.592  OPEN (slack, electrical, faults),
+                                                                  125 MHz
+   64    lane   all, release     +1.373    +0.032    0     0.056  PASS (115 MHz)
+   64    lane   all, release     +0.699    +0.032    0     0.060  PASS (125 MHz)
+   64    top    all, release     +1.175    +0.033    0     0.545  FAIL (faults without needs), 115 MHz
+   64    top    all, release     +0.580    +0.033    0     0.590  FAIL (faults without needs), 125 MHz
    ===== ====== ================ ========= ========= ===== ====== ==================================
 
 Runs 22 to 40 are those of release 1.2, recorded in "Clock trees and
@@ -211,4 +241,18 @@ every own check. Run 55 is the tops' sign-off with ``--record`` again at
 commit ``54c1ec2``, after one fault entry was replaced, and run 56 is
 ``signoff run --release`` of all four configurations on run 54's layout;
 ``runs/signoff_run56.txt`` is an excerpt of its logs.
+
+
+
+Runs 57 to 64 are those of release 2.1, recorded in "Release 2.1"
+(``runs/release_2_1.rst``) and "Hold repair of release 2.1's base"
+(``runs/hold_repair_2_1.rst``). Runs 57 and 59 are the development
+layouts with spares, and E1 to E6 the development ECOs, on run 57's base
+top up to E4 and on run 59's after it, with the flow's slack of the ECO
+stage. Runs 58 and 60 to 62 are
+development sign-offs, each in a folder of its own. Run 63 is ``make
+signoff SIGNOFF_FLAGS=--record`` in a clean checkout (commits ``33ce9af``
+and ``10453fb``), whose layouts equal runs 59 and E6 byte for byte, and
+run 64 is ``signoff run --release`` of the configurations on run 63's
+layout.
 
