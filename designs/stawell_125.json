@@ -27,6 +27,7 @@
     "rtl/top/interpolator.sv",
     "rtl/top/iso_clamp.sv",
     "rtl/top/lane_port.sv",
+    "rtl/top/level_floor.sv",
     "rtl/top/mbist_ctrl.sv",
     "rtl/top/peak_level.sv",
     "rtl/top/readout.sv",
@@ -86,7 +87,8 @@
       "+test=mbist",
       "+test=lanes_off",
       "+test=template",
-      "+test=levels"
+      "+test=levels",
+      "+test=floor"
     ]
   },
   "spec": "doc/spec.rst",

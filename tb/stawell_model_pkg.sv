@@ -18,6 +18,13 @@ package stawell_model_pkg;
   localparam int  READOUT_MIN   = 480;
   localparam int  READOUT_MAX   = DECISION_MAX + 520 + 64;
 
+  // Seven transforms of nine 512-cycle stages come before the first estimate
+  // of a batch, less a margin for the model's dispatch cycle.
+  localparam int  ESTIMATE_EARLIEST = 7 * 9 * 512 - 2000;
+
+  // Declared here too, so that the model also builds on the frozen RTL
+  localparam logic [1:0] ST_WEAK = 2'd3;
+
   // ==========================================================================
   // Small helpers
   // ==========================================================================
@@ -465,6 +472,14 @@ package stawell_model_pkg;
     int            estimates_taken;
     int            batches;
     longint        last_dispatch;
+    longint        written_by;
+
+    // Level floor writes, each with the cycles between which it took effect
+    int            floor_value [$];
+    longint        floor_earliest [$];
+    longint        floor_latest [$];
+    int            weak_taken;
+    int            floor_open;
 
     template_image templates;
     string         errors [$];
@@ -475,6 +490,8 @@ package stawell_model_pkg;
       serials = 0;
       batches = 0;
       estimates_taken = 0;
+      weak_taken = 0;
+      floor_open = 0;
       reset();
     endfunction
 
@@ -505,6 +522,10 @@ package stawell_model_pkg;
       guard_until  = -1;
       place_since  = -1;
       last_dispatch = -100000;
+      written_by    = -1;
+      floor_value.delete();
+      floor_earliest.delete();
+      floor_latest.delete();
       fifo_reports.delete();
       holding_full = 1'b0;
       in_window    = 1'b0;
@@ -533,6 +554,61 @@ package stawell_model_pkg;
 
     function void set_batch_latency(int value);
       batch_latency = value;
+    endfunction
+
+    function void set_floor(int value, longint earliest);
+      floor_value.push_back(value);
+      floor_earliest.push_back(earliest);
+      floor_latest.push_back(now + 2);
+    endfunction
+
+    // Lowest and highest floor that may have been in effect between two cycles
+    function void floor_bounds(longint first, longint last, output int lowest, output int highest);
+      int current;
+      current = 0;
+      lowest  = 64;
+      highest = -1;
+      foreach (floor_value[i]) begin
+        if (floor_latest[i] < first) begin
+          current = floor_value[i];
+        end else if (floor_earliest[i] <= last) begin
+          lowest  = floor_value[i] < lowest ? floor_value[i] : lowest;
+          highest = floor_value[i] > highest ? floor_value[i] : highest;
+        end
+      end
+      lowest  = current < lowest ? current : lowest;
+      highest = current > highest ? current : highest;
+    endfunction
+
+    // An estimate is weak when its level is below the floor in effect at the
+    // cycle in which the FIFO wrote it. That cycle lies between the earliest
+    // end of the batch and the time the word was taken, or the STATUS read
+    // that found the batch over. Where floors on both sides of the level fit
+    // that span, either status is taken.
+    function logic [63:0] floor_status(logic [63:0] expected, logic [63:0] word);
+      int  lowest;
+      int  highest;
+      int  level;
+      bit  weak_fits;
+      bit  plain_fits;
+      floor_bounds(last_dispatch + ESTIMATE_EARLIEST, written_by >= 0 ? written_by : now, lowest, highest);
+      level      = int'(expected[5:0]);
+      weak_fits  = level < highest;
+      plain_fits = level >= lowest;
+      if (weak_fits && plain_fits)
+        floor_open++;
+      if (word[63:62] == ST_WEAK && weak_fits || word[63:62] == ST_ESTIMATE && plain_fits)
+        expected[63:62] = word[63:62];
+      else
+        expected[63:62] = weak_fits ? ST_WEAK : ST_ESTIMATE;
+      return expected;
+    endfunction
+
+    // A STATUS read that began well after the dispatch and found no batch
+    // running shows that every estimate of the batch has been written.
+    function void batch_idle_seen(longint read_start);
+      if (batch_active && written_by < 0 && read_start > last_dispatch + DECISION_MAX + 600)
+        written_by = now;
     endfunction
 
     function void set_test(bit new_test_mode, bit new_bist_running);
@@ -747,9 +823,10 @@ package stawell_model_pkg;
     endfunction
 
     function void result_taken(logic [63:0] word);
-      int status;
-      int id;
-      bit found;
+      int          status;
+      int          id;
+      bit          found;
+      logic [63:0] expected;
       changed_at = now;
       if ($isunknown(word)) begin
         fail($sformatf("result word %016h has unknown bits", word));
@@ -757,17 +834,20 @@ package stawell_model_pkg;
       end
       status = word[63:62];
       id     = word[61:54];
-      if (status != ST_ESTIMATE && word[5:0] !== 0)
+      if (status != ST_ESTIMATE && status != ST_WEAK && word[5:0] !== 0)
         fail($sformatf("result word %016h has nonzero bits 5:0", word));
       case (status)
-        ST_ESTIMATE: begin
+        ST_ESTIMATE, ST_WEAK: begin
           if (batch_taken >= batch.size()) begin
             fail($sformatf("estimate (%s) with no burst of a batch waiting for it", describe_word(word)));
             return;
           end
-          if (word !== batch[batch_taken].expected)
-            fail($sformatf("estimate of lane %0d: expected %s, got %s", batch_taken,
-                           describe_word(batch[batch_taken].expected), describe_word(word)));
+          expected = floor_status(batch[batch_taken].expected, word);
+          if (word !== expected)
+            fail($sformatf("estimate of lane %0d: expected %s, got %s", batch_taken, describe_word(expected),
+                           describe_word(word)));
+          if (status == ST_WEAK)
+            weak_taken++;
           outcome[batch[batch_taken].serial] = OUTCOME_ESTIMATE;
           deliver(batch[batch_taken].serial, word);
           batch_taken++;
@@ -802,8 +882,6 @@ package stawell_model_pkg;
           if (!found)
             fail($sformatf("report %s that the model does not expect", describe_word(word)));
         end
-        default:
-          fail($sformatf("result word %016h has the reserved status 3", word));
       endcase
     endfunction
 
@@ -989,6 +1067,7 @@ package stawell_model_pkg;
       batch_active  = 1'b1;
       guard_until   = now + GUARD_AFTER;
       last_dispatch = now;
+      written_by    = -1;
       batches++;
       foreach (batch[lane]) begin
         for (int i = table_entries.size() - 1; i >= 0; i--)

@@ -9,6 +9,10 @@ module stawell_tb;
   import stawell_stimulus_pkg::*;
   import stawell_bench_pkg::*;
 
+  // Declared here too, so that the testbench also builds on the frozen RTL
+  localparam logic [15:0] REG_LEVEL_FLOOR = 16'h0138;
+  localparam logic [1:0]  ST_WEAK         = 2'd3;
+
   // ==========================================================================
   // Clocks, resets and pins
   // ==========================================================================
@@ -511,10 +515,14 @@ module stawell_tb;
     ahb_completed++;
   endfunction
 
-  // The model follows a register from the end of the write that set it.
+  // The model follows a register from the end of the write that set it. A
+  // floor write may act in any cycle from its address phase to its end, and
+  // the model keeps that span, since an estimate takes the floor of the
+  // cycle in which it is written.
   function automatic void apply_write(logic [15:0] address, logic [31:0] data);
     int candidate;
     int index;
+    int since;
     if (address >= TEMPLATE_BASE && address < 16'h7000) begin
       candidate = (address - TEMPLATE_BASE) >> 12;
       index     = address[11:3];
@@ -532,6 +540,10 @@ module stawell_tb;
       end
       REG_POWER:         model.set_power(data[0], data[1]);
       REG_BATCH_LATENCY: model.set_batch_latency(int'(data[23:0]));
+      REG_LEVEL_FLOOR: begin
+        since = int'(($realtime - ahb_sampled_ns[ahb_current.ticket]) / dsp_period) + 2;
+        model.set_floor(int'(data[5:0]), model.now - since);
+      end
       REG_DROP_COUNT, REG_REJECT_COUNT, REG_LOST_COUNT, REG_MISSED_COUNT:
         model.clear_counters({16'h0, address});
       REG_IRQ_STATUS:    model.irq_status = model.irq_status & ~data[4:0];
@@ -847,6 +859,8 @@ module stawell_tb;
     start_cycle = dsp_cycle;
     reg_read(REG_STATUS, value);
     check_status(value, start_cycle);
+    if (dsp_rst_n && !$isunknown(value) && !value[0])
+      model.batch_idle_seen(model.now - (dsp_cycle - start_cycle));
     if (last_busy && !value[0])
       batches_seen++;
     last_busy = value[0];
@@ -1212,6 +1226,7 @@ module stawell_tb;
     int highest;
     int at_zero;
     int at_top;
+    int weak_count;
     watch_status = 1'b0;
     wait_all_ahb();
     check_model_errors();
@@ -1226,8 +1241,10 @@ module stawell_tb;
     highest = -1;
     at_zero = 0;
     at_top  = 0;
+    weak_count = 0;
     foreach (result_words[i]) begin
-      if (result_words[i][63:62] == ST_ESTIMATE) begin
+      weak_count += int'(result_words[i][63:62] == ST_WEAK);
+      if (result_words[i][63:62] == ST_ESTIMATE || result_words[i][63:62] == ST_WEAK) begin
         level   = int'(result_words[i][5:0]);
         lowest  = level < lowest ? level : lowest;
         highest = level > highest ? level : highest;
@@ -1236,7 +1253,8 @@ module stawell_tb;
       end
     end
     if (highest >= 0)
-      $display("estimate levels %0d to %0d, %0d at 0 and %0d at 63", lowest, highest, at_zero, at_top);
+      $display("estimate levels %0d to %0d, %0d at 0 and %0d at 63, %0d weak", lowest, highest, at_zero, at_top,
+               weak_count);
 
     if (failures == 0)
       $display("BENCH PASS");

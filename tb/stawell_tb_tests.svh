@@ -1075,7 +1075,7 @@
     logic [31:0] unused;
     int          response;
     int          ticket;
-    logic [15:0] unmapped [9] = '{16'h0008, 16'h00FC, 16'h0138, 16'h0200, 16'h1000, 16'h3FFC, 16'h7000, 16'h7FFC,
+    logic [15:0] unmapped [9] = '{16'h0008, 16'h00FC, 16'h013C, 16'h0200, 16'h1000, 16'h3FFC, 16'h7000, 16'h7FFC,
                                   16'hFFFC};
     logic [15:0] read_only [6] = '{REG_ID, REG_HSTATUS, REG_STATUS, REG_BATCH_CYCLES, REG_TIME, REG_MBIST_STATUS};
 
@@ -1119,6 +1119,12 @@
     reg_expect(REG_IRQ_ENABLE, 32'h1F, 32'hFFFF_FFFF, "IRQ_ENABLE width");
     reg_write(REG_IRQ_ENABLE, 32'h0);
     reg_write(REG_IRQ_STATUS, 32'hFFFF_FFFF);
+    reg_expect(REG_LEVEL_FLOOR, 32'h0, 32'hFFFF_FFFF, "LEVEL_FLOOR reset value");
+    reg_write(REG_LEVEL_FLOOR, 32'hFFFF_FFFF);
+    reg_expect(REG_LEVEL_FLOOR, 32'h3F, 32'hFFFF_FFFF, "LEVEL_FLOOR width");
+    reg_write(REG_LEVEL_FLOOR, 32'hAAAA_AA95);
+    reg_expect(REG_LEVEL_FLOOR, 32'h15, 32'hFFFF_FFFF, "LEVEL_FLOOR read-back");
+    reg_write(REG_LEVEL_FLOOR, 32'h0);
     reg_write(REG_DROP_COUNT, 32'h1234);
     reg_expect(REG_DROP_COUNT, 32'h0, 32'hFFFF_FFFF, "a counter write clears");
     reg_read(REG_TIME, value);
@@ -1238,6 +1244,220 @@
   endtask
 
   // ==========================================================================
+  // Level floor and weak estimates
+  // ==========================================================================
+
+  // Window scaled after the sanity check, with the level that the model gives it
+  function automatic burst_window scaled_window(int kind, real scale, int id, output int level);
+    burst_window window;
+    estimate_t   value;
+    window = new_window(kind);
+    for (int n = 0; n < N_POINTS; n++) begin
+      window.samples.re[n] = sat16(longint'(window.samples.re[n] * scale));
+      window.samples.im[n] = sat16(longint'(window.samples.im[n] * scale));
+    end
+    value = estimator::estimate(window.samples, shadow, id);
+    level = int'(value.word[5:0]);
+    return window;
+  endfunction
+
+  // Results first to first + 3 are the batch's estimates in lane order.
+  function automatic void check_floor(int first, int ids [LANES], int levels [LANES], int floor, string what);
+    logic [63:0] word;
+    int          status;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (first + lane >= result_words.size()) begin
+        fail($sformatf("%s: no result for lane %0d", what, lane));
+        return;
+      end
+      word   = result_words[first + lane];
+      status = levels[lane] < floor ? ST_WEAK : ST_ESTIMATE;
+      if (int'(word[63:62]) != status || int'(word[61:54]) != ids[lane] || int'(word[5:0]) != levels[lane])
+        fail($sformatf("%s, lane %0d: %s, expected status %0d id %0d level %0d", what, lane, describe_word(word),
+                       status, ids[lane], levels[lane]));
+    end
+  endfunction
+
+  task automatic floor_write_back(logic [31:0] data, string what);
+    reg_write(REG_LEVEL_FLOOR, data);
+    reg_expect(REG_LEVEL_FLOOR, {26'd0, data[5:0]}, 32'hFFFF_FFFF, {"LEVEL_FLOOR ", what});
+  endtask
+
+  // Starts with no batch running and the FIFO empty, and ends in a dsp reset.
+  task automatic floor_register_sequence();
+    logic [31:0] value;
+    logic [31:0] unused;
+    int          response;
+    int          ticket;
+    int          sampled;
+
+    // Write and read-back with the FIFO empty
+    read_status(value);
+    if (value[0] || field(value, 20, 3) != 0)
+      fail($sformatf("STATUS %08h: expected no batch and an empty FIFO", value));
+    floor_write_back(32'hFFFF_FFFF, "with every bit written");
+    floor_write_back(32'h5555_5555, "with alternate bits");
+    floor_write_back(32'hFFFF_FFEA, "with the other bits");
+    ahb_wait(ahb_post(1'b1, REG_LEVEL_FLOOR, 32'h1, RESP_ERROR, 3'd0), unused, response);
+    ahb_wait(ahb_post(1'b1, REG_LEVEL_FLOOR + 16'd2, 32'h1, RESP_ERROR), unused, response);
+    reg_expect(REG_LEVEL_FLOOR, 32'h2A, 32'hFFFF_FFFF, "LEVEL_FLOOR after refused writes");
+
+    // Lane power-down and power-up as the power manager does them
+    reg_write(REG_CTRL, 32'h1);
+    wait_status(32'h1, 32'h0, 40000, "BUSY low");
+    reg_write(REG_POWER, 32'h1);
+    reg_write(REG_POWER, 32'h3);
+    reg_expect(REG_LEVEL_FLOOR, 32'h2A, 32'hFFFF_FFFF, "LEVEL_FLOOR after a lane power-down");
+    floor_write_back(32'h0000_0017, "with the lanes off");
+    reg_write(REG_POWER, 32'h1);
+    wait_hclk_cycles(8);
+    reg_write(REG_POWER, 32'h0);
+    reg_expect(REG_LEVEL_FLOOR, 32'h17, 32'hFFFF_FFFF, "LEVEL_FLOOR after a lane power-up");
+    floor_write_back(32'h0000_0028, "after a lane power-up");
+
+    // An AHB reset alone keeps the floor.
+    hreset_pulse(8);
+    reg_expect(REG_LEVEL_FLOOR, 32'h28, 32'hFFFF_FFFF, "LEVEL_FLOOR after an AHB reset alone");
+
+    // A dsp reset clears it, also in each cycle of a floor write.
+    @(posedge dsp_clk);
+    #1.0;
+    dsp_reset_pulse(160.0);
+    wait_dsp_ready();
+    reg_expect(REG_LEVEL_FLOOR, 32'h0, 32'hFFFF_FFFF, "LEVEL_FLOOR after a dsp reset");
+    for (int k = 0; k < 16; k++) begin
+      sampled = ahb_sampled;
+      ticket = ahb_post(1'b1, REG_LEVEL_FLOOR, 32'h3F, -1);
+      while (ahb_sampled <= sampled)
+        @(posedge hclk);
+      wait_dsp_cycles(k);
+      #1.0;
+      fork
+        dsp_reset_pulse(160.0);
+        ahb_wait(ticket, unused, response);
+      join
+      wait_dsp_ready();
+      reg_expect(REG_LEVEL_FLOOR, 32'h0, 32'hFFFF_FFFF, $sformatf("LEVEL_FLOOR write cut by a dsp reset %0d cycles in", k));
+    end
+    floor_write_back(32'h0000_0021, "after the dsp resets");
+  endtask
+
+  task automatic test_floor_register();
+    release_resets();
+    check_reset_values("after power-on reset");
+    reg_expect(REG_LEVEL_FLOOR, 32'h0, 32'hFFFF_FFFF, "LEVEL_FLOOR after power-on reset");
+    power_up(1'b1);
+    floor_register_sequence();
+  endtask
+
+  // Three batches of windows whose levels the model gives beforehand, at
+  // floors 0, 63 and the second highest level of the last batch. The first
+  // waits in the FIFO while the floor rises above its levels, together with
+  // a missed and a rejected report, which must stay as they are.
+  task automatic test_floor();
+    real         scale [3][LANES] = '{'{1.0, 0.35, 0.03, 0.0}, '{5.0, 1.25, 0.7, 0.12}, '{1.0, 0.7, 0.35, 0.12}};
+    int          ids [3][LANES];
+    int          levels [3][LANES];
+    burst_window windows [3][LANES];
+    int          sorted [$];
+    int          middle;
+    int          late;
+    int          first;
+    int          weak_expected;
+    logic [63:0] held_word;
+    logic [31:0] value;
+
+    bring_up(TEMPLATES_PRELOADED, 1'b1);
+    reg_expect(REG_LEVEL_FLOOR, 32'h0, 32'hFFFF_FFFF, "LEVEL_FLOOR after power-on reset");
+    for (int b = 0; b < 3; b++)
+      for (int lane = 0; lane < LANES; lane++) begin
+        ids[b][lane] = fresh_id();
+        windows[b][lane] = scaled_window(LANES * b + lane, scale[b][lane], ids[b][lane], levels[b][lane]);
+      end
+    for (int b = 0; b < 3; b++)
+      for (int lane = 0; lane < LANES; lane++)
+        void'(announce(ids[b][lane], 1500000 + 100000 * b + 10000 * lane + choice.below(5000)));
+    for (int b = 0; b < 2; b++)
+      for (int lane = 0; lane < LANES; lane++)
+        void'(send_window(ids[b][lane], windows[b][lane]));
+    note($sformatf("levels %p", levels));
+    wait_stored(SLOTS, 20000);
+
+    // Floor 0, the batch held with m_est_ready low
+    ready_mode = READY_LOW;
+    reg_write(REG_CTRL, 32'h0);
+    wait_dispatched(2000);
+    reg_write(REG_CTRL, 32'h1);
+    wait_batch_end(40000);
+    wait_dsp_cycles(100);
+    read_status(value);
+    if (field(value, 20, 3) != FIFO_DEPTH || m_est_valid !== 1'b1)
+      fail($sformatf("STATUS %08h, m_est_valid %b: expected four estimates waiting", value, m_est_valid));
+    held_word = m_est_data;
+
+    // Floor 63 over the waiting batch; an announcement that expires at once
+    // and its duplicate give reports behind it. The last batch's windows are
+    // sent later, so that a free slot lets both announcements in.
+    reg_write(REG_LEVEL_FLOOR, 32'd63);
+    late = fresh_id();
+    void'(announce(late, 1000));
+    void'(announce(late, 1000));
+    wait_stream_idle(2000);
+    wait_dsp_cycles(200);
+    if (m_est_valid !== 1'b1 || m_est_data !== held_word)
+      fail($sformatf("the word at the port changed from %016h after the floor write", held_word));
+    if (result_words.size() != 0)
+      fail("a result left while m_est_ready was low");
+    ready_mode = READY_ALWAYS;
+    wait_results(LANES + 2, 5000);
+    check_floor(0, ids[0], levels[0], 0, "batch written at floor 0");
+    for (int i = LANES; i < LANES + 2 && i < result_words.size(); i++)
+      if (result_words[i] !== result_word(ST_MISSED, late, 0, 0, 0, 0) &&
+          result_words[i] !== result_word(ST_REJECTED, late, 0, 0, 0, 0))
+        fail($sformatf("report %0d at floor 63 is %s, expected missed or rejected id %0d", i - LANES,
+                       describe_word(result_words[i]), late));
+    if (result_words.size() >= LANES + 2 && result_words[LANES][63:62] == result_words[LANES + 1][63:62])
+      fail("the two reports at floor 63 have the same status");
+
+    // Floor 63, every estimate weak
+    first = result_words.size();
+    reg_write(REG_CTRL, 32'h0);
+    wait_dispatched(2000);
+    reg_write(REG_CTRL, 32'h1);
+    for (int lane = 0; lane < LANES; lane++)
+      void'(send_window(ids[2][lane], windows[2][lane]));
+    wait_results(first + LANES, 40000);
+    check_floor(first, ids[1], levels[1], 63, "batch at floor 63");
+
+    // Floor at the second highest level: one estimate at the floor and one
+    // or two below it
+    for (int lane = 0; lane < LANES; lane++)
+      sorted.push_back(levels[2][lane]);
+    sorted.rsort();
+    middle = sorted[1];
+    if (middle < 8 || middle > 55 || sorted[LANES - 1] >= middle)
+      fail($sformatf("levels %p of the last batch leave no mid-range floor with a level below it", levels[2]));
+    floor_write_back(middle, "before the last batch");
+    wait_stored(LANES, 5000);
+    first = result_words.size();
+    reg_write(REG_CTRL, 32'h0);
+    wait_drained(60000);
+    check_floor(first, ids[2], levels[2], middle, $sformatf("batch at floor %0d", middle));
+
+    weak_expected = LANES;
+    for (int lane = 0; lane < LANES; lane++)
+      weak_expected += int'(levels[2][lane] < middle);
+    if (model.weak_taken != weak_expected)
+      fail($sformatf("%0d weak estimates, expected %0d", model.weak_taken, weak_expected));
+    if (model.floor_open != 0)
+      fail($sformatf("%0d estimates could have met a floor write, so their status went unchecked", model.floor_open));
+    check_counters("after the floor batches");
+    check_outcomes(1'b1);
+
+    floor_register_sequence();
+  endtask
+
+  // ==========================================================================
   // Lane power cycle, for the project's own four-state test
   // ==========================================================================
 
@@ -1345,6 +1565,8 @@
       "lanes_off":   test_lanes_off();
       "template":    test_template();
       "levels":      test_levels();
+      "floor":       test_floor();
+      "floor_register": test_floor_register();
       "power_cycle": test_power_cycle();
       "wrap":        test_wrap();
       default:       fail({"unknown test ", name});

@@ -20,6 +20,7 @@ package stawell_pkg;
   localparam logic [1:0] ST_ESTIMATE = 2'd0;
   localparam logic [1:0] ST_MISSED   = 2'd1;
   localparam logic [1:0] ST_REJECTED = 2'd2;
+  localparam logic [1:0] ST_WEAK     = 2'd3;
 
   // Batch step codes
   localparam logic [3:0] STEP_IDLE     = 4'd0;
@@ -46,6 +47,7 @@ package stawell_pkg;
   localparam logic [15:0] REG_IRQ_ENABLE    = 16'h012C;
   localparam logic [15:0] REG_MBIST_CTRL    = 16'h0130;
   localparam logic [15:0] REG_MBIST_STATUS  = 16'h0134;
+  localparam logic [15:0] REG_LEVEL_FLOOR   = 16'h0138;
   localparam logic [15:0] TEMPLATE_BASE     = 16'h4000;
 
   localparam logic [31:0] ID_VALUE          = 32'h5354_0001;

@@ -13,6 +13,10 @@ module dsp_regs (
   output logic        rsp_valid,
   output logic        rsp_error,
   output logic [31:0] rsp_rdata,
+  output logic        rsp_error_next,
+  output logic [5:0]  rsp_rdata_next,
+  input  logic        rsp_error_floor,
+  input  logic [5:0]  rsp_rdata_floor,
   output logic        irq_dsp,
   output logic        ctrl_hold,
   output logic        ctrl_tpl_load,
@@ -111,6 +115,7 @@ module dsp_regs (
       REG_IRQ_STATUS:    read_value = {27'd0, irq_status};
       REG_IRQ_ENABLE:    read_value = {27'd0, irq_enable};
       REG_MBIST_CTRL:    read_value = 32'd0;
+      REG_LEVEL_FLOOR:   read_value = 32'd0;
       REG_MBIST_STATUS: begin
         read_only  = 1'b1;
         read_value = {5'd0, mbist_fail, 5'd0, |mbist_fail, mbist_running, mbist_done};
@@ -139,6 +144,22 @@ module dsp_regs (
   // Response
   // ==========================================================================
 
+  logic [31:0] rdata_next;
+
+  // Value loaded with the response
+  always_comb begin
+    if (tpl_wait && tpl_ack) begin
+      rsp_error_next = 1'b0;
+      rdata_next     = req_write ? 32'd0 : tpl_rdata;
+    end else begin
+      rsp_error_next = refused;
+      rdata_next     = (req_write || refused) ? 32'd0 : read_value;
+    end
+  end
+
+  // Error and low data bits pass the level floor
+  assign rsp_rdata_next = rdata_next[5:0];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rsp_valid   <= 1'b0;
@@ -156,12 +177,12 @@ module dsp_regs (
       end else if (tpl_wait && tpl_ack) begin
         tpl_wait  <= 1'b0;
         rsp_valid <= 1'b1;
-        rsp_error <= 1'b0;
-        rsp_rdata <= req_write ? 32'd0 : tpl_rdata;
+        rsp_error <= rsp_error_floor;
+        rsp_rdata <= {rdata_next[31:6], rsp_rdata_floor};
       end else if (req_valid) begin
         rsp_valid <= 1'b1;
-        rsp_error <= refused;
-        rsp_rdata <= (req_write || refused) ? 32'd0 : read_value;
+        rsp_error <= rsp_error_floor;
+        rsp_rdata <= {rdata_next[31:6], rsp_rdata_floor};
       end
     end
   end

@@ -30,7 +30,11 @@ module est_fifo
   input  logic        m_est_ready,
 
   output logic [2:0]  fifo_count,
-  output logic [2:0]  reserved_count
+  output logic [2:0]  reserved_count,
+
+  output logic [1:0]  write_status,
+  output logic [5:0]  write_level,
+  input  logic [1:0]  write_status_floor
 );
 
   localparam int DEPTH = 4;
@@ -70,6 +74,10 @@ module est_fifo
       write_data = {ST_REJECTED, hold_id, 54'd0};
     end
   end
+
+  // Status and level go to the level floor compare
+  assign write_status = write_data[63:62];
+  assign write_level  = write_data[5:0];
 
   // --------------------------------------------------------------------------
   // Rejected report holding register
@@ -133,7 +141,7 @@ module est_fifo
       if (!rst_n) begin
         word_reg <= '0;
       end else begin
-        word_reg <= write_data;
+        word_reg <= {write_status_floor, write_data[61:0]};
       end
     end
 

@@ -68,6 +68,10 @@ module stawell (
   logic        rsp_valid;
   logic        rsp_error;
   logic [31:0] rsp_rdata;
+  logic        rsp_error_next;
+  logic [5:0]  rsp_rdata_next;
+  logic        rsp_error_floor;
+  logic [5:0]  rsp_rdata_floor;
   logic        irq_dsp;
   logic        ctrl_hold;
   logic        ctrl_tpl_load;
@@ -127,47 +131,51 @@ module stawell (
   );
 
   dsp_regs u_regs (
-    .clk            (dsp_clk),
-    .rst_n          (rst_n),
-    .test_mode      (test_mode),
-    .req_valid      (req_valid),
-    .req_write      (req_write),
-    .req_addr       (req_addr),
-    .req_wdata      (req_wdata),
-    .rsp_valid      (rsp_valid),
-    .rsp_error      (rsp_error),
-    .rsp_rdata      (rsp_rdata),
-    .irq_dsp        (irq_dsp),
-    .ctrl_hold      (ctrl_hold),
-    .ctrl_tpl_load  (ctrl_tpl_load),
-    .lane_iso       (lane_iso),
-    .lane_reset     (lane_reset),
-    .batch_latency  (batch_latency),
-    .mbist_start    (mbist_start),
-    .tpl_req        (tpl_req),
-    .tpl_write      (tpl_write),
-    .tpl_sel        (tpl_sel),
-    .tpl_word       (tpl_word),
-    .tpl_half       (tpl_half),
-    .tpl_wdata      (tpl_wdata),
-    .tpl_ack        (tpl_ack),
-    .tpl_rdata      (tpl_rdata),
-    .busy           (busy),
-    .step           (step),
-    .stage          (stage),
-    .stored_count   (stored_count),
-    .table_count    (table_count),
-    .fifo_count     (fifo_count),
-    .reserved_count (reserved_count),
-    .batch_cycles   (batch_cycles),
-    .time_base      (time_now),
-    .event_dropped  (event_dropped),
-    .event_rejected (event_rejected),
-    .event_lost     (event_lost),
-    .event_missed   (event_missed),
-    .mbist_done     (mbist_done),
-    .mbist_running  (mbist_running),
-    .mbist_fail     (mbist_fail)
+    .clk             (dsp_clk),
+    .rst_n           (rst_n),
+    .test_mode       (test_mode),
+    .req_valid       (req_valid),
+    .req_write       (req_write),
+    .req_addr        (req_addr),
+    .req_wdata       (req_wdata),
+    .rsp_valid       (rsp_valid),
+    .rsp_error       (rsp_error),
+    .rsp_rdata       (rsp_rdata),
+    .rsp_error_next  (rsp_error_next),
+    .rsp_rdata_next  (rsp_rdata_next),
+    .rsp_error_floor (rsp_error_floor),
+    .rsp_rdata_floor (rsp_rdata_floor),
+    .irq_dsp         (irq_dsp),
+    .ctrl_hold       (ctrl_hold),
+    .ctrl_tpl_load   (ctrl_tpl_load),
+    .lane_iso        (lane_iso),
+    .lane_reset      (lane_reset),
+    .batch_latency   (batch_latency),
+    .mbist_start     (mbist_start),
+    .tpl_req         (tpl_req),
+    .tpl_write       (tpl_write),
+    .tpl_sel         (tpl_sel),
+    .tpl_word        (tpl_word),
+    .tpl_half        (tpl_half),
+    .tpl_wdata       (tpl_wdata),
+    .tpl_ack         (tpl_ack),
+    .tpl_rdata       (tpl_rdata),
+    .busy            (busy),
+    .step            (step),
+    .stage           (stage),
+    .stored_count    (stored_count),
+    .table_count     (table_count),
+    .fifo_count      (fifo_count),
+    .reserved_count  (reserved_count),
+    .batch_cycles    (batch_cycles),
+    .time_base       (time_now),
+    .event_dropped   (event_dropped),
+    .event_rejected  (event_rejected),
+    .event_lost      (event_lost),
+    .event_missed    (event_missed),
+    .mbist_done      (mbist_done),
+    .mbist_running   (mbist_running),
+    .mbist_fail      (mbist_fail)
   );
 
   // ==========================================================================
@@ -418,6 +426,9 @@ module stawell (
   logic         est_valid;
   logic [63:0]  est_data;
   logic         est_ready;
+  logic [1:0]   write_status;
+  logic [5:0]   write_level;
+  logic [1:0]   write_status_floor;
 
   interpolator u_interp (
     .clk          (dsp_clk),
@@ -437,26 +448,49 @@ module stawell (
   );
 
   est_fifo u_fifo (
-    .clk            (dsp_clk),
-    .rst_n          (rst_n),
-    .scan_en        (scan_en),
-    .reserve        (dispatch),
-    .reserve_count  (pick_count),
-    .deciding       (reports_held),
-    .est_valid      (est_valid),
-    .est_data       (est_data),
-    .est_ready      (est_ready),
-    .missed_valid   (retire),
-    .missed_id      (retire_id),
-    .missed_allowed (missed_allowed),
-    .reject_valid   (reject),
-    .reject_id      (beat_key),
-    .event_lost     (event_lost),
-    .m_est_data     (m_est_data),
-    .m_est_valid    (m_est_valid),
-    .m_est_ready    (m_est_ready),
-    .fifo_count     (fifo_count),
-    .reserved_count (reserved_count)
+    .clk                (dsp_clk),
+    .rst_n              (rst_n),
+    .scan_en            (scan_en),
+    .reserve            (dispatch),
+    .reserve_count      (pick_count),
+    .deciding           (reports_held),
+    .est_valid          (est_valid),
+    .est_data           (est_data),
+    .est_ready          (est_ready),
+    .missed_valid       (retire),
+    .missed_id          (retire_id),
+    .missed_allowed     (missed_allowed),
+    .reject_valid       (reject),
+    .reject_id          (beat_key),
+    .event_lost         (event_lost),
+    .m_est_data         (m_est_data),
+    .m_est_valid        (m_est_valid),
+    .m_est_ready        (m_est_ready),
+    .fifo_count         (fifo_count),
+    .reserved_count     (reserved_count),
+    .write_status       (write_status),
+    .write_level        (write_level),
+    .write_status_floor (write_status_floor)
+  );
+
+  // ==========================================================================
+  // Level floor
+  // ==========================================================================
+
+  level_floor u_floor (
+    .clk                (dsp_clk),
+    .rst_n              (rst_n),
+    .req_valid          (req_valid),
+    .req_write          (req_write),
+    .req_addr           (req_addr),
+    .req_wdata          (req_wdata[5:0]),
+    .rsp_error_next     (rsp_error_next),
+    .rsp_rdata_next     (rsp_rdata_next),
+    .rsp_error_floor    (rsp_error_floor),
+    .rsp_rdata_floor    (rsp_rdata_floor),
+    .write_status       (write_status),
+    .write_level        (write_level),
+    .write_status_floor (write_status_floor)
   );
 
   // ==========================================================================
