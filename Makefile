@@ -4,7 +4,6 @@
 
 LANE := build/stawell_lane
 TOP  := build/stawell
-ECO  := build/stawell_eco
 WORK := build/flow
 
 LANE_RTL := rtl/pkg/stawell_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/lane/*.sv))
@@ -47,7 +46,7 @@ all: route-lane route-top
 # Each step runs even when an earlier one failed, and the last line counts
 # them. The benches share nothing with the build steps, so the two groups
 # run side by side, each step of a group after the one before.
-CI_BENCH := bench-lane bench-top bench-lane-125 bench-top-125 bench-eco bench-eco-125 sim-level
+CI_BENCH := bench-lane bench-top bench-lane-125 bench-top-125 sim-level
 CI_BUILD := ci-flow equivalence equivalence-top mutant-proofs early floorplan-check own-tests
 
 ci:
@@ -237,7 +236,7 @@ endef
 
 # The bench and its mutants at each level, each in a folder of its own so
 # that a whole run's reports stay
-bench-signoff: bench-lane bench-top bench-lane-125 bench-top-125 bench-eco bench-eco-125
+bench-signoff: bench-lane bench-top bench-lane-125 bench-top-125
 
 bench-lane:
 	signoff run signoff/stawell_lane.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci_stawell_lane
@@ -253,35 +252,23 @@ bench-lane-125:
 bench-top-125:
 	signoff run signoff/stawell_125.toml --only lock,design,bench -j $(THREADS) --out build/signoff/ci_stawell_125
 
-# The ECO top's patched testbench on its patched RTL, at both grades
-bench-eco: eco-src
-	signoff run signoff/stawell_eco.toml --only lock,design,bench -j $(THREADS) --out build/signoff/ci_stawell_eco
-
-bench-eco-125: eco-src
-	signoff run signoff/stawell_eco_125.toml --only lock,design,bench -j $(THREADS) --out build/signoff/ci_stawell_eco_125
-
 # Own simulations that fit in CI; the time-base wrap takes 13 minutes and
 # runs in test-long
-own-tests: sim-model sim-xcheck sim-power-cycle sim-random-start sim-level-range sim-level-range-mutant \
-           mutant-proof-interpolator_early_write_formal
+own-tests: sim-model sim-xcheck sim-power-cycle sim-random-start sim-level-range sim-level-range-mutant
 
 test-long: sim-wrap
 
-# Both levels and the ECO top to GDS, then a whole sign-off run of each at
-# each grade: the lane at both grades side by side first, since each top's
-# run needs the lane's verdict at its grade, then the base and ECO tops at
-# both grades, then the own checks of the base and of the ECO top side by
-# side. SIGNOFF_FLAGS may add --record or --release.
+# Both levels to GDS, then a whole sign-off run of each at each grade: the
+# lane at both grades side by side first, since each top's run needs the
+# lane's verdict at its grade, then the top at both grades, then the own
+# checks. SIGNOFF_FLAGS may add --record or --release.
 SIGNOFF_FLAGS ?=
 SIGNOFF_LANES := stawell_lane stawell_lane_125
 SIGNOFF_TOPS  := stawell_125 stawell
-SIGNOFF_ECOS  := stawell_eco_125 stawell_eco
 
 # $(call signoff_pair,NAMES,THREADS): the runs side by side in the
-# background, each logged beside its build, and the status of each. The
-# base and ECO tops need only the lane's verdict, so their four runs go
-# together, on fewer threads each.
-SIGNOFF_TOP_THREADS := 3
+# background, each logged beside its build, and the status of each
+SIGNOFF_TOP_THREADS := 6
 
 define signoff_pair
 	for name in $(1); do \
@@ -295,16 +282,13 @@ define signoff_pair
 	done
 endef
 
-signoff: $(LANE)/final.gds $(TOP)/final.gds views-top $(ECO)/final.gds views-eco
+signoff: $(LANE)/final.gds $(TOP)/final.gds views-top
 	@if test -n "$(DRY_RUN)"; then echo "signoff: not started in a dry run"; exit 0; fi; \
 	  failed=""; \
 	  $(call signoff_pair,$(SIGNOFF_LANES),$(THREADS)); \
-	  $(call signoff_pair,$(SIGNOFF_TOPS) $(SIGNOFF_ECOS),$(SIGNOFF_TOP_THREADS)); \
-	  $(MAKE) --no-print-directory -k -j2 CHECK_THREADS=1 checks > build/checks.log 2>&1 & \
-	  checks=$$!; \
-	  $(MAKE) --no-print-directory -k -j2 CHECK_THREADS=1 checks-eco > build/checks_eco.log 2>&1 || failed="$$failed checks-eco"; \
-	  wait $$checks || failed="$$failed checks"; \
-	  tail -40 build/checks.log build/checks_eco.log; \
+	  $(call signoff_pair,$(SIGNOFF_TOPS),$(SIGNOFF_TOP_THREADS)); \
+	  $(MAKE) --no-print-directory -k -j4 CHECK_THREADS=1 checks > build/checks.log 2>&1 || failed="$$failed checks"; \
+	  tail -40 build/checks.log; \
 	  test -z "$$failed" || { echo "signoff: failed:$$failed"; exit 1; }
 
 # The supply taps of the top and the landings of the lane, as [power]
@@ -570,6 +554,3 @@ FORCE:
 include mk/handoff.mk
 include mk/pins.mk
 include mk/spares.mk
-include mk/eco.mk
-include mk/metal_only.mk
-include mk/eco_checks.mk

@@ -2,14 +2,14 @@
 # handoff.mk : hand-off set of the top and its model check
 # ============================================================================
 
-# The set is built from the ECO top, with the parasitics of its 125 MHz
+# The set is built from the top, with the parasitics of its 125 MHz
 # sign-off, at which the models are checked. Session logs and the model
 # check stay out of the hand-off folder.
 HANDOFF              := build/handoff
-HANDOFF_TOP          := build/stawell_eco
-HANDOFF_SIGNOFF      := build/signoff/stawell_eco_125
+HANDOFF_TOP          := build/stawell
+HANDOFF_SIGNOFF      := build/signoff/stawell_125
 HANDOFF_LANE_SIGNOFF := build/signoff/stawell_lane_125
-HANDOFF_SIGNOFF_115  := build/signoff/stawell_eco build/signoff/stawell_lane
+HANDOFF_SIGNOFF_115  := build/signoff/stawell build/signoff/stawell_lane
 HANDOFF_CHECK        := $(or $(CHECK_DIR),build/checks)/views
 
 # Timing models, MODE_CORNER, one session each

@@ -154,7 +154,10 @@ LEVEL_SOURCES := lane metric_current \
                  $(foreach lane,0 1 2 3,g_lane[$(lane)].cand_reg \
                    $(foreach cand,0 1,g_lane[$(lane)].g_metric[$(cand)].metric_reg))
 
-MUTANT_FORMAL_PROPERTY := level_sources
+# The level sources proof and its early-write mutant back the two-cycle
+# paths of release 2.1's level floor ECO, which a layout from the RTL does
+# not use, so no group runs them.
+MUTANT_FORMAL_PROPERTY :=
 
 # $(call level_sources_proof,NAME,PATCH,EXPECT)
 define level_sources_proof
