@@ -181,14 +181,24 @@ foreach lane [lsort [dict keys $enables]] {
   puts [format "Isolation: lane %d driver with %d leaves" $lane $groups]
 }
 
-# Synthesis's fanout buffers, now without loads
+# Synthesis's fanout buffers without loads go. One that also fed other
+# logic of the enable's net keeps those loads.
+set removed 1
+while {$removed} {
+  set removed 0
+  dict for {name buffer} $old_buffers {
+    set net [[$buffer findITerm X] getNet]
+    if {[llength [$net getITerms]] == 1} {
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+      dict unset old_buffers $name
+      set removed 1
+    }
+  }
+}
 dict for {name buffer} $old_buffers {
   set net [[$buffer findITerm X] getNet]
-  if {[llength [$net getITerms]] != 1} {
-    error "iso_tree: buffer $name still drives [expr {[llength [$net getITerms]] - 1}] pins"
-  }
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $net
+  puts [format "Isolation: buffer %s kept for %d other loads" $name [expr {[llength [$net getITerms]] - 1}]]
 }
 
 # Repair leaves the tree as built.
