@@ -168,24 +168,26 @@ SEQUENCE_PERIODS := 8.695 8.000
 SEQUENCE_TIMEOUT ?= 1800
 SEQUENCE_PROBE   ?= tests/power_cycle/sequence_probe.sv
 
-# $(1) dsp_clk period in ns
+# $(1) log name, $(2) dsp_clk period in ns, $(3) probe plusargs
 define sequence_run
-	@echo "run power_sequence_$(1)"
+	@echo "run $(1)"
 	@timeout $(SEQUENCE_TIMEOUT) $(POPPY) --top stawell_tb --top lane_supply --top sequence_probe \
 	    $(RTL_FILES) $(BENCH_FILES) $(POPPY_CELLS) tests/power_cycle/lane_supply.sv \
-	    $(SEQUENCE_PROBE) +test=power_cycle +period_ns=$(1) \
-	    > $(SIM_DIR)/logs/power_sequence_$(1).log 2>&1 \
-	    || { grep -i -E "BENCH|error|SEQUENCE" $(SIM_DIR)/logs/power_sequence_$(1).log | head -20; \
-	         echo "power_sequence_$(1): FAIL"; exit 1; }
-	@grep -q "^BENCH PASS" $(SIM_DIR)/logs/power_sequence_$(1).log \
-	    || { grep "BENCH" $(SIM_DIR)/logs/power_sequence_$(1).log | head -20; echo "power_sequence_$(1): FAIL"; exit 1; }
-	@grep -q "^INTERVAL" $(SIM_DIR)/logs/power_sequence_$(1).log \
-	    || { echo "power_sequence_$(1): FAIL, the probe printed no interval"; exit 1; }
-	@grep -E "^(SEQUENCE|INTERVAL)" $(SIM_DIR)/logs/power_sequence_$(1).log
-	@echo "power_sequence_$(1): pass"
+	    $(SEQUENCE_PROBE) +test=power_cycle +period_ns=$(2) $(3) \
+	    > $(SIM_DIR)/logs/$(1).log 2>&1 \
+	    || { grep -i -E "BENCH|error|SEQUENCE" $(SIM_DIR)/logs/$(1).log | head -20; \
+	         echo "$(1): FAIL"; exit 1; }
+	@grep -q "^BENCH PASS" $(SIM_DIR)/logs/$(1).log \
+	    || { grep "BENCH" $(SIM_DIR)/logs/$(1).log | head -20; echo "$(1): FAIL"; exit 1; }
+	@grep -q "^INTERVAL" $(SIM_DIR)/logs/$(1).log \
+	    || { echo "$(1): FAIL, the probe printed no interval"; exit 1; }
+	@grep -E "^(SEQUENCE|INTERVAL)" $(SIM_DIR)/logs/$(1).log
+	@echo "$(1): pass"
 
 endef
 
+# The second run at each period adds POWER writes directly behind a STATUS read.
 sim-power-sequence:
 	@mkdir -p $(SIM_DIR)/logs
-	$(foreach period,$(SEQUENCE_PERIODS),$(call sequence_run,$(period)))
+	$(foreach period,$(SEQUENCE_PERIODS),$(call sequence_run,power_sequence_$(period),$(period),))
+	$(foreach period,$(SEQUENCE_PERIODS),$(call sequence_run,power_sequence_back_to_back_$(period),$(period),+back_to_back))
