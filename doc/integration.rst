@@ -447,12 +447,19 @@ point at which its step holds.
 
 The delays below were measured in RTL simulation of the power cycle
 (``make sim-power-sequence``), at ``dsp_clk`` periods of 8.695 ns (115 MHz)
-and 8.000 ns (125 MHz) with ``hclk`` at 50 MHz. Each run contains six
-``POWER`` writes, two of each power-up and one of each power-down step. A
-crossing's delay depends on the phase of ``dsp_clk`` against ``hclk`` at
-the write, so each delay is given as the range seen in the runs beside the
-range that the synchronizer depth allows. A synchronizer flop that resolves
-late can add one cycle of its own clock to that range.
+and 8.000 ns (125 MHz) with ``hclk`` at 50 MHz. The target makes two runs
+at each period. The first contains six ``POWER`` writes, two of each
+power-up and one of each power-down step, each with the crossing idle. The
+second adds eight power-down and power-up sequences before the first
+batch, with dispatch held and the lane supply on, in which each of the 32
+``POWER`` writes directly follows a ``STATUS`` read, as in the power-down
+step. The testbench places such a write's address phase in the ``hclk``
+cycle after the read completes. The figures with the crossing idle come
+from the first run, and those back to back from the second. A crossing's
+delay depends on the phase of ``dsp_clk`` against ``hclk`` at the write,
+so each delay is given as the range seen in the runs beside the range that
+the synchronizer depth allows. A synchronizer flop that resolves late can
+add one cycle of its own clock to that range.
 
 The following table gives every delay from the ``hclk`` edge that samples
 the write's address phase.
@@ -464,25 +471,40 @@ the write's address phase.
    ================================= ======================= ======================= ===============================
    register and clamps change        48.0 to 54.1 ns         46.7 to 50.7 ns         1 ``hclk`` + 3 to 4 ``dsp_clk``
                                      (5.5 to 6.2 ``dsp_clk`` (5.8 to 6.3 ``dsp_clk`` cycles (46.1 to 54.8 ns at
-                                     cycles)                 cycles)                 115 MHz, 44.0 to 52.0 ns at
-                                                                                     125 MHz)
+                                     cycles) with the        cycles) with the        115 MHz, 44.0 to 52.0 ns at
+                                     crossing idle, 47.1 to  crossing idle, 70.7 ns  125 MHz) with the crossing
+                                     73.0 ns (5.4 to 8.4)    (8.8) back to back      idle, up to 3 ``hclk`` + 4
+                                     back to back                                    ``dsp_clk`` (94.8 ns, 92.0 ns)
+                                                                                     back to back
    lanes' ``rst_n`` changes          56.7 to 61.8 ns         54.7 to 58.7 ns         1 ``hclk`` + 4 to 5 ``dsp_clk``
                                      (6.5 to 7.1 ``dsp_clk`` (6.8 to 7.3 ``dsp_clk`` cycles (54.8 to 63.5 ns at
-                                     cycles)                 cycles)                 115 MHz, 52.0 to 60.0 ns at
-                                                                                     125 MHz)
-   write completes with OKAY         120 to 140 ns           120 ns                  6 to 7 ``hclk`` cycles
-                                     (6 to 7 ``hclk``        (6 ``hclk`` cycles)     (120 to 140 ns)
-                                     cycles)
+                                     cycles) with the        cycles) with the        115 MHz, 52.0 to 60.0 ns at
+                                     crossing idle, 56.2 to  crossing idle, 78.7 ns  125 MHz) with the crossing
+                                     81.6 ns (6.5 to 9.4)    (9.8) back to back      idle, up to 3 ``hclk`` + 5
+                                     back to back                                    ``dsp_clk`` (103.5 ns,
+                                                                                     100.0 ns) back to back
+   write completes with OKAY         120 to 140 ns           120 ns (6 ``hclk``      6 to 7 ``hclk`` cycles with
+                                     (6 to 7 ``hclk``        cycles) with the        the crossing idle; up to 9
+                                     cycles) with the        crossing idle, 140 ns   (180 ns) when the address
+                                     crossing idle, 120 to   (7) back to back        phase follows another
+                                     160 ns (6 to 8) back                            ``dsp_clk`` register access
+                                     to back                                         back to back
    ================================= ======================= ======================= ===============================
 
 The register is ``LANE_ISO`` or ``LANE_RESET``, whichever the write
 changes, and the clamps switch in the same cycle as ``LANE_ISO``. A write
 completes at the ``hclk`` edge at which ``ahb_hreadyout`` is sampled high.
-At 125 MHz five ``dsp_clk`` periods equal two ``hclk`` periods, so a run
-sees only a few phases, and the upper ends of the bounds were not reached.
+A write whose address phase follows another ``dsp_clk`` register access
+back to back raises its request only after that access's acknowledge has
+fallen, which takes up to two ``hclk`` cycles more. The bounds of that
+case include an address phase in the last cycle of the previous access, as
+a pipelined master places it, one ``hclk`` cycle earlier than the
+testbench does. That placement was not simulated. At 125 MHz five
+``dsp_clk`` periods equal two ``hclk`` periods, so a run sees only a few
+phases, and the upper ends of the bounds were not reached.
 
 The sequences of the interface specification, section 9, then give the
-gaps below at the lanes' pins. In the runs the address phase of the
+gaps below at the lanes' pins. In the first run the address phase of the
 power-down write 0b11 came 2 ``hclk`` cycles after the end of 0b01, and
 that of the power-up write 0b00 came 10 ``hclk`` cycles after the end of
 0b01. The gaps grow with any wait that the power manager adds.

@@ -101,14 +101,17 @@ A reset of ``dsp_rst_n`` alone does the following.
   reset values. The template memories keep their contents. ``LANE_ISO`` and ``LANE_RESET`` return to 1, so the lanes
   are reset and clamped.
 - ``s_axis_tready`` and ``m_est_valid`` are low from the assertion until
-  the first cycle after the synchronized release.
+  the first cycle after the synchronized release. The domain leaves reset
+  on the second ``dsp_clk`` edge after the pin rises, and
+  ``s_axis_tready`` can first be high after the third.
 - The ``hclk`` side sets its flag ``DSP_IN_RESET`` (register ``HSTATUS``)
   within one ``hclk`` cycle of the assertion and clears it two to three
   ``hclk`` cycles after the release. Every AHB access to a ``dsp_clk``
   register or template while the flag is set ends with an ERROR response,
   and an access already waiting for the ``dsp_clk`` side ends with ERROR.
   Its request is dropped on both sides and never takes effect after the
-  release.
+  release. Such a write may have taken effect before the reset, so
+  software repeats a template write that ended with ERROR.
 
 A reset of ``hresetn`` alone does the following.
 
@@ -165,9 +168,11 @@ never stalled. Read-out of stored windows never stalls the stream.
 
 The deadline counts from the first cycle in which the announcement beat was
 presented with ``s_axis_tvalid`` high, so cycles that it waits for
-``s_axis_tready`` are taken off it. On entry the block adds the deadline to
-its 26-bit time base, ``TIME``, and subtracts the wait. All later
-comparisons use the signed 26-bit difference.
+``s_axis_tready`` are taken off it. An announcement presented during a
+``dsp_rst_n`` reset counts from the first cycle after the synchronized
+release. On entry the block adds the deadline to its 26-bit time base,
+``TIME``, and subtracts the wait. All later comparisons use the signed
+26-bit difference.
 
 An announcement enters the descriptor table unless one of the cases below
 applies. It is then dropped, counted in ``REJECT_COUNT`` and reported with
@@ -280,7 +285,9 @@ One rejected report waits in a holding register. A rejection that finds it
 full is counted in ``LOST_COUNT`` and gives no report. No report of either
 kind enters the FIFO during a dispatch decision, so that the selected
 bursts always find their reserved places. Estimates of one
-batch leave in lane order, so in deadline order. ``m_est_valid`` stays high
+batch leave in lane order, so in deadline order. A report is written into
+the FIFO at the scan visit that retires its entry, and a word written into
+an empty FIFO is at the port in the next cycle. ``m_est_valid`` stays high
 and ``m_est_data`` stays fixed until the word is taken.
 
 From release 2.1's ECO on, an estimate whose level (bits 5:0) is below
@@ -483,9 +490,13 @@ registers read 0.
 - ``STATUS.STEP`` follows the batch step codes of section 5.3, with 0 while
   no batch runs, and ``STATUS.STAGE`` gives the transform stage within the
   step (0 to 8 in steps 3 to 9, and 0 in every other step and while no
-  batch runs). ``STAGE`` is counted by the batch sequencer and can differ
-  from the lane's own stage for a few cycles at a stage boundary.
+  batch runs). ``STAGE`` is counted by the batch sequencer one cycle
+  behind ``STEP``, so a read in the first cycle of a step can show the
+  previous step's last stage, and it can differ from the lane's own stage
+  for a few cycles at a stage boundary.
   ``TPL_READY`` is high when ``TPL_LOAD`` is 1 and no batch is running.
+- ``BUSY`` is 1 while ``STEP`` is not 0, a dispatch decision that ends
+  without a batch included, and a batch is running while ``BUSY`` is 1.
 - Setting ``TPL_LOAD`` holds dispatch after the running batch.
 - A write to ``POWER`` with bit 0 or bit 1 at 1 while a batch is running
   ends with ERROR and has no effect.
@@ -496,7 +507,8 @@ registers read 0.
   It follows the ``dsp_clk`` side within four ``hclk`` cycles.
 - ``MBIST_CTRL.START`` is accepted only while ``test_mode`` is high, no
   batch is running and memory BIST is not already running. Otherwise the
-  write ends with ERROR. A write with bit 0 clear has no effect.
+  write ends with ERROR. A write with bit 0 clear ends with OKAY and has no
+  effect.
 - ``MBIST_STATUS.FAIL`` is the OR of the 19 fail bits.
 - ``MBIST_STATUS`` fail bits 8 to 14 are capture memories 0 to 3 and
   template memories 0 to 2. Bit ``15 + 3k + i`` is lane k's memory i (0
@@ -558,8 +570,9 @@ It is started by writing ``MBIST_CTRL.START`` with ``test_mode`` high. The
 top tests its memories one at a time (capture 0 to 3, then template 0 to
 2) while each lane tests its own three in turn. ``MBIST_STATUS.DONE`` is set
 when all have finished, which takes about 36,000 cycles, and each fail bit
-is set if any read of that memory differed. All memories hold zeros
-afterwards, templates included.
+is set if any read of that memory differed. A start clears ``DONE`` and
+every fail bit, and ``RUNNING`` stays 1 until ``DONE`` is set. All memories
+hold zeros afterwards, templates included.
 
 11. Lane partition interface
 ----------------------------

@@ -434,8 +434,8 @@ full length of the strip, joined to the lane pins and to the top's
 TopMetal1 straps by TopVia2. Top signals stay at or below TopMetal1.
 
 Each rail enters through six taps on TopMetal2, one at the centre of each
-sixth of the length, that is at x = (2i + 1) x 5,840 / 12 um for i = 0 to 5
-(about 490, 1,460, 2,430, 3,410, 4,380 and 5,350 um). Over the lanes the
+sixth of the length, that is at x = (2i + 1) x 5,439.84 / 12 um for i = 0
+to 5 (453, 1,360, 2,267, 3,173, 4,080 and 4,987 um). Over the lanes the
 VDD_SW and VSS trunks alternate at a pitch of at most 150 um and land on
 every lane TopMetal1 supply strap. The lane's own IR analysis feeds its grid
 only at these landing points, so the drop along its TopMetal1 straps is

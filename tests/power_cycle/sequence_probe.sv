@@ -102,7 +102,7 @@ module sequence_probe;
   function automatic void interval(string event_name, string step, realtime start, realtime at);
     realtime span;
     span = at - start;
-    $display("INTERVAL %s %s %10.3f ns %7.2f hclk %7.2f dsp_clk", padded(event_name, 18), padded(step, 28),
+    $display("INTERVAL %s %s %10.3f ns %7.2f hclk %7.2f dsp_clk", padded(event_name, 24), padded(step, 28),
              span, span / stawell_tb.hclk_period, span / stawell_tb.dsp_period);
     measured++;
   endfunction
@@ -131,25 +131,44 @@ module sequence_probe;
   // POWER writes
   // ==========================================================================
 
-  int         writes = 0;
-  int         evaluated = 0;
-  bit         in_data = 1'b0;
-  int         current;
-  realtime    address_at [int];
-  realtime    done_at [int];
-  logic [1:0] previous [int];
-  logic [1:0] written [int];
-  bit         okay [int];
-  bit         isolation_acts [int];
-  realtime    clamps_at [int];
-  realtime    pins_at [int];
+  int          writes = 0;
+  int          evaluated = 0;
+  int          behind_status = 0;
+  bit          in_data = 1'b0;
+  int          current;
+  realtime     address_at [int];
+  realtime     done_at [int];
+  logic [1:0]  previous [int];
+  logic [1:0]  written [int];
+  bit          okay [int];
+  bit          isolation_acts [int];
+  int          idle_cycles [int];
+  bit          back_to_back [int];
+  logic [15:0] behind [int];
+  realtime     clamps_at [int];
+  realtime     pins_at [int];
 
   wire power_address = stawell_tb.dut.u_ahb.access && stawell_tb.dut.ahb_hwrite &&
                        stawell_tb.dut.ahb_haddr == REG_POWER && stawell_tb.dut.u_ahb.h_rst_n &&
                        !stawell_tb.dut.u_ahb.pending && !stawell_tb.dut.u_ahb.error_first;
 
+  // Any access that waits for the dsp_clk side
+  wire crossing_address = stawell_tb.dut.u_ahb.access && stawell_tb.dut.u_ahb.h_rst_n &&
+                          !stawell_tb.dut.u_ahb.pending && !stawell_tb.dut.u_ahb.error_first &&
+                          !stawell_tb.dut.u_ahb.refused && !stawell_tb.dut.u_ahb.local_page;
+
+  bit          crossing_data = 1'b0;
+  logic [15:0] crossing_at_address;
+  realtime     crossing_done_at = -1.0;
+  logic [15:0] crossing_done_address;
+
   // Address phase and completion, both at the hclk edge that samples them
   always @(posedge stawell_tb.dut.hclk) begin
+    if (crossing_data && stawell_tb.dut.ahb_hreadyout) begin
+      crossing_done_at      = $realtime;
+      crossing_done_address = crossing_at_address;
+      crossing_data         = 1'b0;
+    end
     if (in_data && stawell_tb.dut.ahb_hreadyout) begin
       done_at[current] = $realtime;
       okay[current]    = !stawell_tb.dut.ahb_hresp;
@@ -161,11 +180,19 @@ module sequence_probe;
       address_at[current]     = $realtime;
       previous[current]       = {value_before(reg_reset_log, $realtime), value_before(reg_iso_log, $realtime)};
       isolation_acts[current] = !stawell_tb.dut.test_mode;
+      idle_cycles[current]    = crossing_done_at < 0.0 ? -1
+                              : int'(($realtime - crossing_done_at) / stawell_tb.hclk_period) - 1;
+      back_to_back[current]   = crossing_done_at >= 0.0 && idle_cycles[current] <= 0;
+      behind[current]         = crossing_done_address;
       in_data                 = 1'b1;
       fork
         automatic int number = current;
         measure_write(number);
       join_none
+    end
+    if (crossing_address) begin
+      crossing_at_address = stawell_tb.dut.ahb_haddr;
+      crossing_data       = 1'b1;
     end
   end
 
@@ -191,11 +218,16 @@ module sequence_probe;
       latest = address_at[number + 1];
 
     after = written[number];
-    name  = $sformatf("write%0d_%02b", number, after);
-    $display("SEQUENCE write %0d: POWER 0b%02b to 0b%02b (%s), address phase at %0.3f ns, %s", number,
+    name  = $sformatf("write%0d_%02b%s", number, after, back_to_back[number] ? "_back_to_back" : "");
+    $display("SEQUENCE write %0d: POWER 0b%02b to 0b%02b (%s), address phase at %0.3f ns, %s, %s", number,
              previous[number], after, transition(previous[number], after), address_at[number],
-             okay[number] ? "OKAY" : "ERROR");
+             okay[number] ? "OKAY" : "ERROR",
+             back_to_back[number] ? $sformatf("directly behind an access to %04h", behind[number])
+             : idle_cycles[number] < 0 ? "first access to the dsp_clk side"
+             : $sformatf("%0d idle hclk cycles after an access to %04h", idle_cycles[number], behind[number]));
     interval(name, "ahb_done", address_at[number], done_at[number]);
+    if (back_to_back[number] && behind[number] == REG_STATUS)
+      behind_status++;
 
     // A refused write changes nothing
     if (okay[number]) begin
@@ -228,6 +260,60 @@ module sequence_probe;
       interval(name, "lane_release_to_clamps_off", pins_at[number - 1], clamps_at[number]);
     evaluated++;
   endtask
+
+  // ==========================================================================
+  // POWER writes behind a STATUS read
+  // ==========================================================================
+
+  // With +back_to_back the probe adds power-down and power-up sequences while
+  // dispatch is held before the first batch, with the lane supply on. Each
+  // POWER write is posted together with a STATUS read ahead of it, so that its
+  // address phase directly follows the read, as in the power-down step.
+  localparam int CHAINED_SEQUENCES = 8;
+  localparam int CHAINED_WRITES    = 4 * CHAINED_SEQUENCES;
+
+  bit chaining = 1'b0;
+  int chained  = 0;
+
+  task automatic status_then_power(logic [1:0] value);
+    logic [31:0] status;
+    logic [31:0] unused;
+    int          read_ticket;
+    int          write_ticket;
+    int          response;
+
+    if (stawell_tb.dut.busy !== 1'b0 || stawell_tb.dut.ctrl_hold !== 1'b1) begin
+      $error("POWER write behind a STATUS read: a batch is running or dispatch is not held");
+      missing++;
+      return;
+    end
+    read_ticket  = stawell_tb.ahb_post(1'b0, REG_STATUS, '0, stawell_tb.RESP_OKAY);
+    write_ticket = stawell_tb.ahb_post(1'b1, REG_POWER, {30'd0, value}, stawell_tb.RESP_OKAY);
+    stawell_tb.ahb_wait(read_ticket, status, response);
+    stawell_tb.ahb_wait(write_ticket, unused, response);
+    if (status[0] !== 1'b0)
+      $error("STATUS ahead of a POWER write reads %08h, with BUSY not 0", status);
+    chained++;
+  endtask
+
+  initial begin
+    chaining = $test$plusargs("back_to_back");
+    if (chaining) begin
+      while (!done_at.exists(1) || stawell_tb.dut.ctrl_hold !== 1'b1)
+        @(posedge stawell_tb.dut.hclk);
+
+      // Each sequence starts one hclk cycle later, for other clock phases
+      for (int k = 0; k < CHAINED_SEQUENCES; k++) begin
+        repeat (4 + k) @(posedge stawell_tb.dut.hclk);
+        status_then_power(2'b01);
+        status_then_power(2'b11);
+        repeat (8) @(posedge stawell_tb.dut.hclk);
+        status_then_power(2'b01);
+        repeat (8) @(posedge stawell_tb.dut.hclk);
+        status_then_power(2'b00);
+      end
+    end
+  end
 
   // ==========================================================================
   // dsp_rst_n pulses
@@ -310,7 +396,8 @@ module sequence_probe;
   // ==========================================================================
 
   final begin
-    $display("SEQUENCE %0d POWER writes, %0d dsp_rst_n pulses, %0d intervals measured", writes, resets, measured);
+    $display("SEQUENCE %0d POWER writes, %0d directly behind a STATUS read, %0d dsp_rst_n pulses, %0d intervals measured",
+             writes, behind_status, resets, measured);
     if (writes == 0)
       $error("no POWER write was seen");
     if (evaluated < writes)
@@ -319,6 +406,9 @@ module sequence_probe;
       $display("SEQUENCE no dsp_rst_n pulse in this run");
     else if (resets_evaluated < resets)
       $error("%0d dsp_rst_n pulses were not measured before the end of the run", resets - resets_evaluated);
+    if (chaining && (chained < CHAINED_WRITES || behind_status < CHAINED_WRITES))
+      $error("%0d of %0d POWER writes behind a STATUS read were made, and %0d were seen directly behind one",
+             chained, CHAINED_WRITES, behind_status);
     if (missing > 0)
       $error("%0d intervals could not be measured", missing);
   end
