@@ -69,6 +69,81 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 check_placement
 global_connect
 
+# ============================================================================
+# Last electrical misses
+# ============================================================================
+
+# repair_design leaves an SRAM output over its pin's capacitance limit, and
+# small buffers over the slew limit once the wires are extracted. Each such
+# SRAM output gets a buffer beside its pin, each such buffer the next size,
+# any other driver a buffer after it, and the round routes again only when
+# it changed something.
+extracted_parasitics
+report_check_types -max_slew -max_capacitance -violators > $results/9_eco_misses.txt
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set miss_nets [dict create]
+set stream [open $results/9_eco_misses.txt]
+while {[gets $stream line] >= 0} {
+  if {![regexp {^(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> inst_name pin_name]} continue
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    error "eco: no instance $inst_name in the miss report"
+  }
+  set net [[$inst findITerm $pin_name] getNet]
+  dict set miss_nets [$net getName] $net
+}
+close $stream
+
+set resized {
+  sg13g2_buf_1 sg13g2_buf_4
+  sg13g2_buf_2 sg13g2_buf_4
+}
+set miss_buffer sg13g2_buf_4
+set misses_mended 0
+if {[dict size $miss_nets] > 0} {
+  remove_fillers
+  global_route -start_incremental
+  dict for {name net} $miss_nets {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      error "eco: net $name has no driver"
+    }
+    set inst   [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $resized $master]} {
+      replace_cell [get_cells [$inst getName]] [dict get $resized $master]
+      puts "eco: [$inst getName] $master made [dict get $resized $master]"
+    } else {
+      lassign [$driver getAvgXY] found x y
+      set buffer [insert_buffer -net [get_nets $name] -buffer_cell $miss_buffer \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name eco_miss -net_name eco_miss_net]
+      puts "eco: buffer after [$inst getName]/[[$driver getMTerm] getName] ($master)"
+    }
+    incr misses_mended
+  }
+  detailed_placement
+  check_placement
+  global_route -end_incremental
+  detailed_route -output_drc $results/9_eco_drc.rpt \
+    -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+    -droute_end_iter 64
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  check_placement
+  global_connect
+}
+puts "eco: $misses_mended electrical misses mended on extracted wires"
+
 write_db  $results/9_eco.odb
 write_def $results/9_eco.def
 
