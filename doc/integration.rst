@@ -14,7 +14,10 @@ function, ports, outline, pin positions and power intent of release 1.3,
 so a chip floorplanned with release 1.3's abstract takes it in its place.
 Release 2.1 adds spare cells to both levels and, in its ECO top, the
 ``LEVEL_FLOOR`` register and weak estimates (sections 8 and 9), with
-release 2.0's ports, modes, outline, pin order and pin positions. The
+release 2.0's ports, modes, outline, pin order and pin positions. Release
+2.2 has the level floor in its RTL, is laid out from the RTL with the
+spare modules, and repairs three faults of the top's control logic
+(release notes), with the same ports, modes, outline and pins. The
 block contains four lane partitions on the switched supply VDD_SW. The rest of the block, which holds the templates, deadlines
 and registers, is on the always-on supply VDD. Ports, registers and sequences
 are specified in *Stawell-PTE interface*, cited below as the interface
@@ -60,11 +63,12 @@ netlist, SPEF and abstract serve both grades, since the grades differ in
 the clock alone; the chip applies the period and uncertainty of its grade,
 as the SDC files of that grade state.
 
-From release 2.1 on, ``make handoff`` builds the set from the ECO top with
-the parasitics of its 125 MHz sign-off, and the manifest records the
-verdicts of the ECO top and the lane at both grades. The ECO top's
-abstract and pins equal release 2.0's. Release 2.0's set is built by the
-same target in a checkout of its release commit ``cef509c``.
+From release 2.2 on, ``make handoff`` builds the set from the top with the
+parasitics of its 125 MHz sign-off, and the manifest records the verdicts
+of the top and the lane at both grades. The top's abstract and pins equal
+release 2.0's. Release 2.1's set, built from its ECO top, is made by the
+same target in a checkout of commit ``2348f49``, and release 2.0's in a
+checkout of its release commit ``cef509c``.
 
 Each timing model is written in a session of its own, with that corner's
 libraries alone and with the parasitics that sign-off extracted for that
@@ -560,11 +564,11 @@ upper bound.
 8. Level floor
 --------------
 
-The ECO top of release 2.1 adds the register below, with which software
-marks estimates of a low peak level as weak (interface specification,
-sections 8 and 8.1).
+Release 2.1's ECO top and release 2.2 have the register below, with which
+software marks estimates of a low peak level as weak (interface
+specification, sections 8 and 8.1).
 
-.. table:: Register of the ECO top
+.. table:: Level floor register
 
    ========= ============== ====== ===== ==================================================
    offset    name           access reset fields
@@ -597,7 +601,8 @@ power cycle leave it unchanged.
 In release 2.0 and the release 2.1 base, 0x0138 is unmapped, and every
 access to it ends with ERROR and has no effect. ``ID`` reads 0x5354_0001
 in all three, so software finds the register by reading 0x0138, which
-answers OKAY with the floor (0 after reset) in the ECO top alone. The read
+answers OKAY with the floor (0 after reset) in release 2.1's ECO top and
+in release 2.2. The read
 must be made while ``HSTATUS.DSP_IN_RESET`` is clear, because every access
 to a ``dsp_clk`` register ends with ERROR while that flag is set. The
 responses are given below.
@@ -610,12 +615,13 @@ responses are given below.
    release 2.0          ERROR                             ERROR, no effect
    release 2.1 base     ERROR                             ERROR, no effect
    release 2.1 ECO top  OKAY, floor in bits 5:0           OKAY, bits 5:0 loaded
+   release 2.2          OKAY, floor in bits 5:0           OKAY, bits 5:0 loaded
    ==================== ================================= ===============================
 
 9. Spare cells
 --------------
 
-Both levels of release 2.1 contain spare modules for later metal-only
+Both levels of releases 2.1 and 2.2 contain spare modules for later metal-only
 ECOs. A module holds 19 cells on two adjacent rows: two scan flops
 (``sg13g2_sdfrbp_1``), two each of ``sg13g2_mux2_1``, ``sg13g2_nand2_1``,
 ``sg13g2_nor2_1`` and ``sg13g2_inv_1``, one each of ``sg13g2_a22oi_1``,
@@ -660,9 +666,10 @@ each holds the same spares at the same places within the lane.
    ``core``        8       16    16   16   16   16   8     8    8       8     40
    =============== ======= ===== ==== ==== ==== ==== ===== ==== ======= ===== ====
 
-The level floor ECO uses 67 spares of the top and none of the lane. They
-are given below by region and kind, with the spares of each kind that
-remain free in the ECO top. Ties are not counted.
+In release 2.2 the level floor is part of the RTL, so every spare of both
+levels is free. Release 2.1's level floor ECO used 67 spares of its top and
+none of the lane. They are given below by region and kind, with the spares
+of each kind that remained free in that ECO top. Ties are not counted.
 
 .. table:: Spares used by the level floor ECO
 
@@ -679,23 +686,21 @@ remain free in the ECO top. Ties are not counted.
    free            56    48   52   44   60   23    30   23      31    367
    =============== ===== ==== ==== ==== ==== ===== ==== ======= ===== =====
 
-The west spine and the AHB region, which lie around the register block,
-have no ``mux2``, ``nor`` or buffer left. A later ECO near the register
-block therefore takes those kinds from the north band or the hub's south
-band, with the longer nets that follow.
+In that ECO top the west spine and the AHB region, which lie around the
+register block, had no ``mux2``, ``nor`` or buffer left.
 
 The spare map check (``make check-spares``) writes one row for every spare
 cell of a level, with its level, region, module, instance, master,
 placement point (``x_um``, ``y_um``, in um from the level's south-west
 corner), orientation and state (used or free). It writes
 ``build/checks/spares/stawell.tsv`` and
-``build/checks/spares/stawell_lane.tsv`` for the base, and ``make
-checks-eco`` writes the ECO top's, with its used spares, under
-``build/checks/eco/spares``. These tables are generated, not committed,
-and the target regenerates them on every build. The counts above were
-taken from them. The ECO top's used spares, with the ECO cell that each
-one takes and the new names of the six flops, are listed in
-``build/stawell_eco/spares_used.tsv``, which ``make eco`` writes.
+``build/checks/spares/stawell_lane.tsv``. These tables are generated, not
+committed, and the target regenerates them on every build. The counts
+above were taken from them. At commit ``2348f49``, ``make checks-eco``
+also writes release 2.1's ECO top's table under
+``build/checks/eco/spares``, and ``make eco`` lists its used spares, with
+the ECO cell that each one takes and the new names of the six flops, in
+``build/stawell_eco/spares_used.tsv``.
 
 10. Models behind the views
 ---------------------------

@@ -213,9 +213,16 @@ cycles.
 An expired entry is retired with status "missed" and counted in
 ``MISSED_COUNT`` at its first scan visit at which the estimate FIFO has an
 unreserved place for its report. No entry is retired during a dispatch
-decision, so that a report cannot take a place that the batch needs. An entry whose window is being written is retired only after
-the window ends. Retiring a stored entry frees its slot. A selected burst
-is never retired.
+decision, so that a report cannot take a place that the batch needs. An
+entry whose window is being written is retired only after the window ends.
+Retiring a stored entry frees its slot. A selected burst is never retired.
+
+A dispatch decision does not start while an entry that has been found
+expired waits for its report, unless its window is being written. With
+``m_est_ready`` high, the report of an expired entry therefore enters the
+FIFO at most 34,200 cycles after the entry expires or after its window
+ends, whichever is later. Cycles in which ``m_est_ready`` is low and the
+FIFO has no unreserved place add to that bound.
 
 5.2 Dispatch
 ~~~~~~~~~~~~
@@ -232,7 +239,9 @@ A batch starts when all of the following hold.
 The dispatch decision takes at most 200 cycles. It selects up to four
 stored entries that are not expired, earliest absolute deadline first, with
 ties going to the lower table index. The earliest goes to lane 0, the next
-to lane 1, and so on. An entry that expires during the decision may still be
+to lane 1, and so on. The decision selects only among the entries that
+were eligible when its first pass over the table visited them, so an entry
+stored after that visit waits for the next decision. An entry that expires during the decision may still be
 selected if it was eligible when the decision began; a test must not rely
 on either outcome for a burst whose slack at dispatch lies within 256
 cycles of ``BATCH_LATENCY``.

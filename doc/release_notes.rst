@@ -99,10 +99,11 @@ The figures of the base and the ECO top are given below against release
 4. Known limits
 ---------------
 
-Those of release 2.0 stand, with the ECO top's misses of section 1. In
-the ECO top the west spine and the AHB region have no ``mux2``, ``nor2``
-or buffer spare left, so a later ECO near the register block takes them
-from farther regions.
+Those of release 2.0 stand, the three faults of the top's control logic
+included, in the base and the ECO top alike, with the ECO top's misses of
+section 1. In the ECO top the west spine and the AHB region have no
+``mux2``, ``nor2`` or buffer spare left, so a later ECO near the register
+block takes them from farther regions.
 
 Stawell-PTE release 2.0
 =======================
@@ -164,6 +165,23 @@ metric of 2^32) cannot be reached by the block's inputs by a hand
 derivation, and was not shown by simulation or proof. The insertion
 delay and the spread of the top's register arrivals miss release 1.2's
 clock targets, which are not sign-off limits.
+
+Three faults of the top's control logic, present from release 1.0 on,
+are repaired in release 2.2 (its section 2).
+
+- An ``hresetn`` reset alone that cuts a ``dsp_clk`` register or template
+  access can let the next transfer's address phase, sampled during the
+  reset, replace the cut request's address and direction. The request is
+  then carried out with the new address and the old write data, so a
+  register or template word can take a value that was not written to it,
+  and a read can become a write (interface specification, section 3).
+- A burst whose window is stored while a dispatch decision runs can be
+  selected in a later pass and sent to a later lane than bursts with later
+  deadlines, so the batch's estimates do not leave in deadline order
+  (sections 5.2 and 5.4).
+- Under a stream that keeps every batch at four bursts, the report of an
+  expired entry can be withheld for as long as the load lasts, and a
+  stored window keeps its capture slot meanwhile (sections 5.1 and 5.4).
 
 Stawell-PTE release 1.3
 =======================
@@ -382,4 +400,6 @@ capture registers; a chip that guarantees more can say so and a later
 release can drop them. The reset ports' arcs in the timing models were not
 compared with the block's timing. Seven surviving mutants of the
 testbench are neither killed nor proved equivalent (specification, section
-11.3).
+11.3). The three faults of the top's control logic in release 2.0's known
+limits are present in this release and in every later one up to release
+2.1.

@@ -1256,6 +1256,14 @@ takes release 2.1 in its place. After reset the ECO top behaves as release
 2.0 does, except that offset 0x0138 answers OKAY instead of ERROR
 (interface specification, section 8.1).
 
+From release 2.2 on, the level floor is ordinary RTL
+(``rtl/top/level_floor.sv``) and is synthesized and laid out with the rest
+of the top, on a base that keeps the spare modules of sections 14.1 to
+14.4 (section 15). The ECO flow of sections 14.5 to 14.9 is release 2.1's.
+Its patches, scripts, make includes and sign-off configurations stay in
+the tree but are no longer called by the build or CI, and ``make
+signoff`` in a checkout of commit ``2348f49`` runs them.
+
 14.1 Spare module
 ~~~~~~~~~~~~~~~~~
 
@@ -1649,3 +1657,61 @@ and rule are not changed for this ECO. A later ECO of this kind needs
 spares nearer the logic that it changes, or a buffer in each module
 beside the gates.
 
+15. Release 2.2: level floor in the RTL and three repairs
+----------------------------------------------------------
+
+Release 2.2 is laid out again from the RTL. The RTL is release 2.1's ECO
+top, with the level floor of section 14.6 in the top's RTL, and three
+repairs of the top's control logic. Ports, modes, memories, partitions,
+outline, pin order and pin positions are those of release 2.0. The spare
+modules are placed by the rule of section 14.2 on the new netlist, and
+the lane is release 2.1's lane, unchanged.
+
+15.1 Level floor
+~~~~~~~~~~~~~~~~
+
+The module ``level_floor`` and the register block's decode of 0x0138 are
+those of section 14.6. Synthesized with the rest of the top, the compare
+stands beside the FIFO, so the paths from the level's sources to the
+FIFO's status bits are one-cycle paths like every other. The two-cycle
+paths of release 2.1's ECO constraints and the proof behind them are not
+used.
+
+15.2 Repairs
+~~~~~~~~~~~~
+
+The three repairs are listed below with the rule that each restores.
+
+.. table:: Repairs of release 2.2
+
+   ===================== ======================================== ============================================
+   unit                  change                                   rule (interface specification)
+   ===================== ======================================== ============================================
+   ``ahb_slave``         the held address and direction load      an access cut by ``hresetn`` takes effect
+                         only while the synchronized ``hclk``     once or not at all (section 3)
+                         reset is released
+   ``dispatcher``        passes after the first take only the     the earliest deadline goes to lane 0, and
+                         entries eligible in the first pass       estimates leave in deadline order (5.2, 5.4)
+   ``desc_table``,       no decision starts while an expired      every burst gives one result, within the
+   ``stawell``           entry waits for its report, unless its   bound of section 5.1
+                         window is being written
+   ===================== ======================================== ============================================
+
+A request cut by ``hresetn`` can still be issued by the ``dsp_clk`` side up
+to two ``dsp_clk`` cycles after the reset asserts, so its held fields must
+not change during the reset. The first pass of a decision records which
+entries were eligible at its visit, 16 flops at a table depth of 16. A
+decision held for reports starts once they are written, which with the
+FIFO empty takes at most one scan of the table (``DESC_DEPTH`` + 4
+cycles).
+
+15.3 Sign-off
+~~~~~~~~~~~~~
+
+Release 2.2 has four sign-off configurations, ``stawell_lane`` and
+``stawell`` at 115 MHz and ``stawell_lane_125`` and ``stawell_125`` at
+125 MHz, with the locked limits of their names. ``make signoff`` builds
+both levels from the RTL, runs the four sign-offs and every own check, and
+``make handoff`` builds the set from the top. The testbench holds one test
+for each repair (``ahb_reset_pipeline``, ``store_during_decision`` and
+``expiry_saturated``), which fail on release 2.1's RTL.

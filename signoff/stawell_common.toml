@@ -89,7 +89,7 @@ reason = "the AHB request and its acknowledge are four-phase levels, and the int
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ahb.held_addr", "u_ahb.held_write", "u_ahb.held_wdata"]
-reason = "the request's address and data are held in hclk until the synchronized acknowledge returns"
+reason = "the request's address, direction and data are held in hclk from the request until the synchronized acknowledge returns, and load only while the hclk reset is released, so a request that this reset cuts is issued with its own fields or not at all"
 
 [[crossing]]
 scheme = "qualified"

@@ -159,10 +159,12 @@ module ahb_slave (
     end
   end
 
-  // Held request fields have no reset, so a reset of hclk alone cannot
-  // change them while the dsp_clk side may be taking them.
+  // Held request fields have no reset and load only while the hclk reset
+  // is released. A request cut by that reset can still be issued up to two
+  // dsp_clk cycles later, so an address phase sampled during the reset must
+  // not replace its address and direction.
   always_ff @(posedge hclk) begin
-    if (access && !pending && !error_first) begin
+    if (access && !pending && !error_first && h_rst_n) begin
       held_addr  <= ahb_haddr;
       held_write <= ahb_hwrite;
     end

@@ -36,6 +36,7 @@ module desc_table
   input  logic [DEPTH-1:0] dispatch_clear,
 
   output logic             ready_any,
+  output logic             report_due,
   output logic [3:0]       stored_count,
   output logic [5:0]       table_count
 );
@@ -223,12 +224,18 @@ module desc_table
   // Occupancy
   // --------------------------------------------------------------------------
 
+  // An expired entry that waits for its report holds off the next
+  // decision, or the decisions would keep the FIFO reserved at each of its
+  // visits under a saturating load. One whose window is being written is
+  // retired only after the window ends, so it waits until then.
   always_comb begin
     ready_any    = 1'b0;
+    report_due   = 1'b0;
     stored_count = '0;
     table_count  = '0;
     for (int e = 0; e < DEPTH; e++) begin
       ready_any    = ready_any | ((state[e] == STORED) & ~expired[e]);
+      report_due   = report_due | (expired[e] & ((state[e] == WAITING) | (state[e] == STORED)));
       stored_count = stored_count + 4'(state[e] == STORED);
       table_count  = table_count + 6'(state[e] != FREE);
     end

@@ -68,9 +68,32 @@ module dispatcher
     end
   end
 
+  // Entries eligible in the first pass
+  logic [DEPTH-1:0] first_eligible;
+  logic             first_pass;
+  logic             allowed;
+
+  assign first_pass = (pick_count == '0);
+  assign allowed    = first_pass | first_eligible[scan_index];
+
+  // An entry stored after the first pass visited it waits for the next
+  // decision. Picked in a later pass, it would go to a later lane than
+  // entries with later deadlines.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_eligible <= '0;
+    end else if (in_pass && first_pass) begin
+      for (int e = 0; e < DEPTH; e++) begin
+        if (scan_index == IW'(e)) begin
+          first_eligible[e] <= scan_eligible;
+        end
+      end
+    end
+  end
+
   // Strictly earlier only, so a tie stays with the lower index
   assign earlier   = $signed(scan_deadline - best_deadline) < 0;
-  assign better    = scan_eligible & ~picked_now
+  assign better    = scan_eligible & allowed & ~picked_now
                    & (first_visit | ~best_valid | earlier);
   assign take_scan = in_pass & better;
   assign found     = better | (best_valid & ~first_visit);

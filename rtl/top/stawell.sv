@@ -252,6 +252,7 @@ module stawell (
   logic [2:0]            scan_slot;
   logic [DESC_DEPTH-1:0] dispatch_clear;
   logic                  ready_any;
+  logic                  report_due;
   logic                  start_ok;
   logic                  reports_held;
   logic                  deciding;
@@ -288,6 +289,7 @@ module stawell (
     .scan_slot      (scan_slot),
     .dispatch_clear (dispatch_clear),
     .ready_any      (ready_any),
+    .report_due     (report_due),
     .stored_count   (stored_count),
     .table_count    (table_count)
   );
@@ -297,7 +299,7 @@ module stawell (
   assign busy     = deciding | seq_running;
   assign start_ok = ~busy & (fifo_count == '0) & (reserved_count == '0)
                   & ~ctrl_hold & ~ctrl_tpl_load & ~lane_iso & ~lane_reset
-                  & ~test_mode & ~mbist_running & ready_any;
+                  & ~test_mode & ~mbist_running & ready_any & ~report_due;
 
   // Reports wait from the cycle a decision may start, not only once it has
   // started, or one could take the place that the batch will reserve.
