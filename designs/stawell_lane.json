@@ -44,6 +44,7 @@
       "rtl/top/interpolator.sv",
       "rtl/top/iso_clamp.sv",
       "rtl/top/lane_port.sv",
+      "rtl/top/level_floor.sv",
       "rtl/top/mbist_ctrl.sv",
       "rtl/top/peak_level.sv",
       "rtl/top/readout.sv",
