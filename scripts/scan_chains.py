@@ -10,26 +10,30 @@ from collections import defaultdict
 
 import netlist
 
-# Cells that pass the shift path from an input pin to an output pin
+# Cells that pass the shift path from an input pin to an output pin, with
+# the inversion. Repair remaps a scan output's test-mode gate into other
+# two-input gates, with the data on either input and test_mode or its
+# complement on the other.
 PASS = {
-    "buf": ("A", "X", False),
-    "dlygate": ("A", "X", False),
-    "inv": ("A", "Y", True),
-    "and2": ("A", "X", False),
+    "buf": [("A", "X", False)],
+    "dlygate": [("A", "X", False)],
+    "inv": [("A", "Y", True)],
+    "and2": [("A", "X", False)],
+    "nand2": [("A", "Y", True), ("B", "Y", True)],
+    "nor2": [("A", "Y", True), ("B", "Y", True)],
+    "nor2b": [("A", "Y", True), ("B_N", "Y", False)],
 }
 FLOP = re.compile(r"sg13g2_sdf")
 LATCH = re.compile(r"sg13g2_dll")
 
 
 def kind(master):
-    match = re.match(r"sg13g2_([a-z]+\d?)", master)
+    match = re.match(r"sg13g2_([a-z]+\d?[a-z]?)", master)
     if not match:
         return None
     name = match.group(1)
-    for key in PASS:
-        if name.startswith(key):
-            return key
-    return None
+    keys = [key for key in PASS if name.startswith(key)]
+    return max(keys, key=len) if keys else None
 
 
 class Graph:
@@ -67,11 +71,13 @@ class Graph:
                     found.append(("block", instance, pin, inverted))
                 else:
                     cell = kind(master)
-                    if cell and PASS[cell][0] == pin:
-                        out = self.pin(instance, PASS[cell][1])
+                    for in_pin, out_pin, flip in PASS.get(cell, []):
+                        if in_pin != pin:
+                            continue
+                        out = self.pin(instance, out_pin)
                         if out and out not in seen:
                             seen.add(out)
-                            queue.append((out, inverted ^ PASS[cell][2]))
+                            queue.append((out, inverted ^ flip))
         return found
 
 
