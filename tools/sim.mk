@@ -26,7 +26,8 @@ BENCH_FILES = $(SIM_BENCH)/stawell_bench_pkg.sv \
               $(SIM_BENCH)/stawell_tb.sv
 
 BENCH_RUNS  := workload ready_stall decision_reject order_drop deadlines dsp_reset ahb_reset \
-               mbist lanes_off template levels
+               mbist lanes_off template levels floor ahb_reset_pipeline store_during_decision \
+               expiry_saturated
 
 RANDOM_SEEDS := 1 2 3
 
