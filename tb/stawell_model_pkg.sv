@@ -18,6 +18,12 @@ package stawell_model_pkg;
   localparam int  READOUT_MIN   = 480;
   localparam int  READOUT_MAX   = DECISION_MAX + 520 + 64;
 
+  // With m_est_ready high, the report of an expired entry enters the FIFO
+  // within REPORT_LATEST cycles of its expiry or of its window's end,
+  // whichever is later, and is taken within REPORT_TAKEN cycles more.
+  localparam int  REPORT_LATEST = 34200;
+  localparam int  REPORT_TAKEN  = FIFO_DEPTH + 2;
+
   // Seven transforms of nine 512-cycle stages come before the first estimate
   // of a batch, less a margin for the model's dispatch cycle.
   localparam int  ESTIMATE_EARLIEST = 7 * 9 * 512 - 2000;
@@ -408,6 +414,7 @@ package stawell_model_pkg;
     longint       stored_at;
     point_block   window;
     logic [63:0]  expected;
+    bit           report_late;
   endclass
 
   typedef burst_entry entry_list_t [$];
@@ -444,6 +451,12 @@ package stawell_model_pkg;
     int            batch_taken;
     bit            batch_active;
     longint        guard_until;
+    longint        blocked_since;
+
+    // The batch had one entry that became eligible during the decision gone
+    // the other way, kept until the estimates or STATUS show the design's
+    burst_entry    batch_other [$];
+    bit            pick_open;
     longint        place_since;
     report_t       fifo_reports [$];
     bit            holding_full;
@@ -469,6 +482,8 @@ package stawell_model_pkg;
     bit            delivered [int];
     int            burst_id [int];
     logic [63:0]   delivered_word [int];
+    longint        delivered_at [int];
+    longint        ready_since;
     int            estimates_taken;
     int            batches;
     longint        last_dispatch;
@@ -519,7 +534,11 @@ package stawell_model_pkg;
       batch.delete();
       batch_taken  = 0;
       batch_active = 1'b0;
+      batch_other.delete();
+      pick_open    = 1'b0;
+      ready_since  = 0;
       guard_until  = -1;
+      blocked_since = -1;
       place_since  = -1;
       last_dispatch = -100000;
       written_by    = -1;
@@ -654,6 +673,8 @@ package stawell_model_pkg;
       foreach (slot_free_late[i])
         if (slot_free_late[i] > now)
           count++;
+      if (pick_open)
+        count += pick_difference(batch, batch_other);
       return count;
     endfunction
 
@@ -668,6 +689,8 @@ package stawell_model_pkg;
         foreach (table_entries[i])
           if (table_entries[i].expired && table_entries[i].state == ENTRY_STORED)
             count--;
+      if (pick_open)
+        count -= pick_difference(batch_other, batch);
       return count;
     endfunction
 
@@ -742,8 +765,8 @@ package stawell_model_pkg;
             window_entry.state     = ENTRY_STORED;
             window_entry.stored_at = now;
             if (now <= guard_until && !window_entry.expired && would_rank(window_entry))
-              fail($sformatf("window of id %0d was stored during a dispatch decision, so the pick is open",
-                             window_entry.id));
+              offer_pick(rank_with(batch, window_entry), window_entry,
+                         "was stored during a dispatch decision");
           end
         end
         return serial;
@@ -774,15 +797,16 @@ package stawell_model_pkg;
           return serial;
         end
         entry = new();
-        entry.serial     = serial;
-        entry.id         = tdata[31:24];
-        entry.deadline   = tdata[23:0];
-        entry.absolute   = time_base() + 26'(tdata[23:0]) - 26'(wait_cycles);
-        entry.state      = ENTRY_WAITING;
-        entry.expired    = 1'b0;
-        entry.expired_at = -1;
-        entry.stored_at  = -1;
-        entry.window     = new();
+        entry.serial      = serial;
+        entry.id          = tdata[31:24];
+        entry.deadline    = tdata[23:0];
+        entry.absolute    = time_base() + 26'(tdata[23:0]) - 26'(wait_cycles);
+        entry.state       = ENTRY_WAITING;
+        entry.expired     = 1'b0;
+        entry.expired_at  = -1;
+        entry.stored_at   = -1;
+        entry.report_late = 1'b0;
+        entry.window      = new();
         table_entries.push_back(entry);
         check_expiry(entry);
         return serial;
@@ -820,6 +844,7 @@ package stawell_model_pkg;
         fail($sformatf("a second result for burst id %0d", burst_id[serial]));
       delivered[serial] = 1'b1;
       delivered_word[serial] = word;
+      delivered_at[serial] = now;
     endfunction
 
     function void result_taken(logic [63:0] word);
@@ -838,6 +863,8 @@ package stawell_model_pkg;
         fail($sformatf("result word %016h has nonzero bits 5:0", word));
       case (status)
         ST_ESTIMATE, ST_WEAK: begin
+          if (pick_open)
+            settle_pick(id);
           if (batch_taken >= batch.size()) begin
             fail($sformatf("estimate (%s) with no burst of a batch waiting for it", describe_word(word)));
             return;
@@ -957,6 +984,11 @@ package stawell_model_pkg;
     function void step();
       foreach (table_entries[i])
         check_expiry(table_entries[i]);
+      foreach (table_entries[i])
+        check_report_bound(table_entries[i]);
+      foreach (fifo_reports[i])
+        if (fifo_reports[i].status == ST_MISSED)
+          check_report_bound(fifo_reports[i].entry);
       if (fifo_occupancy() < FIFO_DEPTH && !in_decision()) begin
         if (place_since < 0)
           place_since = now;
@@ -964,8 +996,12 @@ package stawell_model_pkg;
       end else begin
         place_since = -1;
       end
-      if (dispatch_ready())
+      if (dispatch_ready() && report_waiting() == null)
         dispatch();
+      if (dispatch_held() || holding_full || fifo_occupancy() != missed_written() || report_owed() == null)
+        blocked_since = -1;
+      else if (blocked_since < 0)
+        blocked_since = now;
       while (slot_free_late.size() > 0 && slot_free_late[0] < now - 2000) begin
         void'(slot_free_late.pop_front());
         void'(slot_free_early.pop_front());
@@ -1007,26 +1043,35 @@ package stawell_model_pkg;
     endfunction
 
     function bit dispatch_ready();
-      if (batch_active || fifo_occupancy() != 0 || holding_full)
-        return 1'b0;
+      return !dispatch_held() && fifo_occupancy() == 0 && !holding_full;
+    endfunction
+
+    // Held by a batch, a register or pin, or for want of a stored entry
+    function bit dispatch_held();
+      if (batch_active)
+        return 1'b1;
       if (hold || tpl_load || lane_iso || lane_reset || test_mode || bist_running)
-        return 1'b0;
+        return 1'b1;
       foreach (table_entries[i])
         if (table_entries[i].state == ENTRY_STORED && !table_entries[i].expired)
-          return 1'b1;
-      return 1'b0;
+          return 1'b0;
+      return 1'b1;
     endfunction
 
     // Earliest absolute deadline first; extra joins the stored entries.
     function entry_list_t pick(entry_list_t extra, bit with_expired);
       entry_list_t pool;
-      entry_list_t chosen;
-      int          best;
-      logic [25:0] difference;
       pool = extra;
       foreach (table_entries[i])
         if (table_entries[i].state == ENTRY_STORED && (with_expired || !table_entries[i].expired))
           pool.push_back(table_entries[i]);
+      return rank(pool);
+    endfunction
+
+    function entry_list_t rank(entry_list_t pool);
+      entry_list_t chosen;
+      int          best;
+      logic [25:0] difference;
       while (chosen.size() < LANES && pool.size() > 0) begin
         best = 0;
         for (int i = 1; i < pool.size(); i++) begin
@@ -1082,17 +1127,195 @@ package stawell_model_pkg;
                                   slack(batch[lane]), describe_word(value.word)));
       end
 
-      // Cases in which the specification leaves the pick to the design
+      // Cases in which the specification leaves the pick to the design. The
+      // decision may have begun before the write ended, and its first pass
+      // may have visited a window stored just before then too early.
       foreach (batch[lane]) begin
         if (near_expiry(batch[lane]))
           fail($sformatf("id %0d was picked within reach of its expiry, so the pick is open", batch[lane].id));
         if (batch[lane].stored_at > release_time - GUARD_BEFORE && now - release_time < 4)
-          fail($sformatf("window of id %0d was stored just before a register write released the dispatch",
-                         batch[lane].id));
+          offer_pick(rank_without(batch[lane]), batch[lane],
+                     "was stored just before a register write released the dispatch");
       end
       foreach (table_entries[i])
         if (table_entries[i].state == ENTRY_STORED && near_expiry(table_entries[i]) && would_rank(table_entries[i]))
           fail($sformatf("id %0d was left within reach of its expiry, so the pick is open", table_entries[i].id));
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Open pick
+    // ------------------------------------------------------------------------
+
+    function bit listed(entry_list_t list, burst_entry entry);
+      foreach (list[i])
+        if (list[i] == entry)
+          return 1'b1;
+      return 1'b0;
+    endfunction
+
+    // Entries of one pick that the other leaves out
+    function int pick_difference(entry_list_t one, entry_list_t other);
+      int count;
+      count = 0;
+      foreach (one[i])
+        count += int'(!listed(other, one[i]));
+      return count;
+    endfunction
+
+    function entry_list_t rank_with(entry_list_t chosen, burst_entry entry);
+      entry_list_t pool;
+      pool = chosen;
+      pool.push_back(entry);
+      return rank(pool);
+    endfunction
+
+    function entry_list_t rank_without(burst_entry entry);
+      entry_list_t pool;
+      foreach (batch[lane])
+        if (batch[lane] != entry)
+          pool.push_back(batch[lane]);
+      foreach (table_entries[i])
+        if (table_entries[i].state == ENTRY_STORED && !table_entries[i].expired)
+          pool.push_back(table_entries[i]);
+      return rank(pool);
+    endfunction
+
+    // The decision chooses among the entries that were eligible when its
+    // first pass visited them, so one entry that became eligible about then
+    // may have gone either way. The model follows its own pick until the
+    // design shows the other, which must differ in some lane's identifier.
+    function void offer_pick(entry_list_t other, burst_entry entry, string what);
+      bit differs;
+      if (other.size() == 0)
+        return;
+      differs = 1'b0;
+      for (int lane = 0; lane < batch.size() && lane < other.size(); lane++)
+        differs = differs || batch[lane].id != other[lane].id;
+      if (pick_open || batch_taken > 0 || !differs) begin
+        fail($sformatf("window of id %0d %s, so the pick is open", entry.id, what));
+        return;
+      end
+      batch_other = other;
+      pick_open   = 1'b1;
+      notes.push_back($sformatf("cycle %0d: window of id %0d %s, so batch %0d may have %0d or %0d bursts", now,
+                                entry.id, what, batches, batch.size(), other.size()));
+    endfunction
+
+    // The first lane whose identifiers differ settles the pick.
+    function void settle_pick(int id);
+      int own_id;
+      int other_id;
+      own_id   = batch_taken < batch.size() ? batch[batch_taken].id : -1;
+      other_id = batch_taken < batch_other.size() ? batch_other[batch_taken].id : -1;
+      if (own_id == other_id)
+        return;
+      if (id == other_id)
+        take_other_pick();
+      pick_open = 1'b0;
+      batch_other.delete();
+    endfunction
+
+    // STATUS settles the pick where the two leave different numbers of
+    // entries in the table.
+    function void settle_pick_by_table(int entries);
+      int other_entries;
+      other_entries = table_entries.size() + pick_difference(batch, batch_other) - pick_difference(batch_other, batch);
+      if (!pick_open || other_entries == table_entries.size())
+        return;
+      if (entries == other_entries)
+        take_other_pick();
+      else if (entries != table_entries.size())
+        return;
+      pick_open = 1'b0;
+      batch_other.delete();
+    endfunction
+
+    function void take_other_pick();
+      estimate_t value;
+      changed_at = now;
+      foreach (batch_other[lane]) begin
+        if (!listed(batch, batch_other[lane])) begin
+          for (int i = table_entries.size() - 1; i >= 0; i--)
+            if (table_entries[i] == batch_other[lane])
+              table_entries.delete(i);
+          slots_held--;
+          slot_free_early.push_back(last_dispatch + READOUT_MIN);
+          slot_free_late.push_back(last_dispatch + READOUT_MAX);
+          value = estimator::estimate(batch_other[lane].window, templates, batch_other[lane].id);
+          batch_other[lane].expected = value.word;
+        end
+      end
+      foreach (batch[lane]) begin
+        if (!listed(batch_other, batch[lane])) begin
+          table_entries.push_back(batch[lane]);
+          slots_held++;
+          foreach (slot_free_early[i]) begin
+            if (slot_free_early[i] == last_dispatch + READOUT_MIN) begin
+              slot_free_early.delete(i);
+              slot_free_late.delete(i);
+              break;
+            end
+          end
+        end
+      end
+      batch = batch_other;
+      foreach (batch[lane])
+        notes.push_back($sformatf("cycle %0d: batch %0d lane %0d is id %0d after all", now, batches, lane,
+                                  batch[lane].id));
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Reports of expired entries
+    // ------------------------------------------------------------------------
+
+    // No decision starts while an expired entry whose window is not being
+    // written waits for its report. An entry that expired within the last
+    // scan period may not have been visited yet, so either start is taken.
+    function burst_entry report_waiting();
+      foreach (table_entries[i])
+        if (table_entries[i].expired && table_entries[i].state != ENTRY_WRITING &&
+            now - table_entries[i].expired_at >= EXPIRY_SCAN)
+          return table_entries[i];
+      return null;
+    endfunction
+
+    function int missed_written();
+      int count;
+      count = 0;
+      foreach (fifo_reports[i])
+        count += int'(fifo_reports[i].status == ST_MISSED);
+      return count;
+    endfunction
+
+    // An expired entry whose report the design has not written, or whose
+    // report the model wrote at the latest visit the design may use
+    function burst_entry report_owed();
+      foreach (fifo_reports[i])
+        if (fifo_reports[i].status == ST_MISSED)
+          return fifo_reports[i].entry;
+      return report_waiting();
+    endfunction
+
+    // Start of the span in which m_est_ready has been high
+    function void ready_level(bit ready);
+      if (!ready)
+        ready_since = now + 1;
+    endfunction
+
+    function void check_report_bound(burst_entry entry);
+      longint since;
+      if (entry == null || !entry.expired || entry.report_late || entry.state == ENTRY_WRITING)
+        return;
+      since = entry.expired_at;
+      if (entry.stored_at > since)
+        since = entry.stored_at;
+      if (ready_since > since)
+        since = ready_since;
+      if (now - since > REPORT_LATEST + REPORT_TAKEN) begin
+        entry.report_late = 1'b1;
+        fail($sformatf("id %0d has had no report %0d cycles after it expired or its window ended, %s %0d", entry.id,
+                       now - since, "over the bound of", REPORT_LATEST));
+      end
     endfunction
 
   endclass

@@ -223,6 +223,7 @@ package stawell_stimulus_pkg;
     bit          aborted;
     longint      first_beat_at;
     longint      last_beat_at;
+    longint      last_at;
     realtime     first_beat_ns;
     realtime     last_beat_ns;
     int          serial;

@@ -239,6 +239,11 @@ module stawell_tb;
           return;
         end
         default: begin
+          // Last beat held until the cycle that last_at names
+          if (beat == N_POINTS - 1 && current.last_at != 0 && dsp_cycle < current.last_at - 1) begin
+            s_axis_tvalid <= 1'b0;
+            return;
+          end
           word = current.window.samples.word(beat);
           s_axis_tdata <= word;
           if (beat == 0) begin
@@ -424,6 +429,7 @@ module stawell_tb;
       held_valid = m_est_valid && !m_est_ready;
       held_data  = m_est_data;
 
+      model.ready_level(m_est_ready);
       model.step();
       check_model_errors();
       drive_stream();
@@ -479,12 +485,16 @@ module stawell_tb;
   int           ahb_response [int];
   realtime      ahb_done_ns [int];
   realtime      ahb_sampled_ns [int];
+  longint       ahb_sampled_cycle [int];
   int           ahb_waits;
   bit           ahb_error_first;
   bit           hreset_release_next = 1'b0;
   int           hclk_released = 0;
   int           hreset_pulses = 0;
   longint       accesses = 0;
+
+  // A test may drive the bus itself while no access of the master is open.
+  bit           ahb_direct = 1'b0;
 
   function automatic void ahb_drive_address(ahb_request_t request);
     ahb_hsel   <= 1'b1;
@@ -498,6 +508,8 @@ module stawell_tb;
   endfunction
 
   function automatic void ahb_drive_idle();
+    if (ahb_direct)
+      return;
     ahb_hsel   <= 1'b0;
     ahb_htrans <= 2'd0;
     ahb_hwrite <= 1'b0;
@@ -576,6 +588,7 @@ module stawell_tb;
             if (ahb_current.write && ahb_current.address inside {REG_IRQ_STATUS, REG_IRQ_ENABLE, REG_MBIST_CTRL})
               irq_changed_ns = $realtime;
             ahb_sampled_ns[ahb_current.ticket] = $realtime;
+            ahb_sampled_cycle[ahb_current.ticket] = dsp_cycle;
             ahb_hwdata <= ahb_current.data;
             ahb_drive_idle();
             ahb_state = AHB_DATA;
@@ -809,9 +822,10 @@ module stawell_tb;
 
   // Fields that the model knows are compared when nothing moved around the read.
   function automatic void check_status(logic [31:0] value, longint start_cycle);
-    int busy;
-    int step;
-    int stage;
+    int         busy;
+    int         step;
+    int         stage;
+    burst_entry owed;
     if ($isunknown(value)) begin
       fail($sformatf("STATUS reads %08h, with unknown bits", value));
       return;
@@ -832,11 +846,17 @@ module stawell_tb;
       fail($sformatf("STATUS has STAGE %0d outside a transform, in step %0d", stage, step));
     if ($realtime - ctrl_changed_ns > 64.0 * hclk_period && value[1] != (ctrl_shadow[1] && !busy))
       fail($sformatf("STATUS.TPL_READY is %b with TPL_LOAD %b and BUSY %b", value[1], ctrl_shadow[1], busy));
+    owed = model.report_owed();
+    if (busy && dsp_rst_n && !model.batch_active && owed != null && model.blocked_since >= 0 &&
+        model.blocked_since < model.now - (dsp_cycle - start_cycle) - 8)
+      fail($sformatf("STATUS shows a batch while id %0d, expired %0d cycles before, waits for its report", owed.id,
+                     model.now - owed.expired_at));
     if (!dsp_rst_n || model.now < 64 || model.changed_at >= model.now - (dsp_cycle - start_cycle) - 64)
       return;
     if (step == 1 || model.last_dispatch >= model.now - (dsp_cycle - start_cycle) - DECISION_MAX - 64 ||
         model.retire_possible())
       return;
+    model.settle_pick_by_table(field(value, 14, 6));
     if (field(value, 14, 6) != model.table_entries.size())
       fail($sformatf("STATUS shows %0d table entries, the model %0d", field(value, 14, 6),
                      model.table_entries.size()));
@@ -1161,6 +1181,17 @@ module stawell_tb;
     #1.0;
     hresetn = 1'b1;
     wait_dsp_ready();
+  endtask
+
+  // A run that holds a second test starts it from both resets, as at
+  // power-on, since sign-off allows the bench twelve runs. The templates
+  // keep their contents.
+  task automatic restart();
+    wait_all_ahb();
+    @(posedge hclk);
+    #1.0;
+    hresetn   = 1'b0;
+    dsp_rst_n = 1'b0;
   endtask
 
   typedef enum int {

@@ -1458,6 +1458,457 @@
   endtask
 
   // ==========================================================================
+  // hresetn alone with a pipelined transfer
+  // ==========================================================================
+
+  localparam logic [31:0] PIPELINED_DATA   = 32'h0099_098B;
+  localparam logic [31:0] PIPELINED_ENABLE = 32'h0000_000D;
+  localparam logic [31:0] ENABLE_KEPT      = 32'h0000_0012;
+  localparam int          CUT_STEPS        = 240;
+  localparam real         CUT_STEP_NS      = 0.25;
+
+  // hresetn at its minimum length, asserted cut_ns after the next hclk edge
+  task automatic hreset_cut(realtime cut_ns);
+    @(posedge hclk);
+    #(cut_ns);
+    hresetn = 1'b0;
+    hreset_pulses++;
+    hreset_length = 0;
+    fork
+      #(8.0 * hclk_period) hresetn = 1'b1;
+      while (!hresetn) begin
+        @(posedge hclk or posedge hresetn);
+        if (!hresetn)
+          hreset_length++;
+      end
+    join
+    hreset_length = 0;
+  endtask
+
+  // Response pins as the last hclk edge sampled them
+  logic hready_sampled;
+  logic hresp_sampled;
+
+  always @(posedge hclk) begin
+    hready_sampled <= ahb_hready;
+    hresp_sampled  <= ahb_hresp;
+  end
+
+  // The pins are driven here as a pipelined master drives them. The next
+  // address phase, a write of IRQ_ENABLE, is held on the bus from the first
+  // transfer's sampling edge on, and each phase ends at an edge with
+  // ahb_hready high, which the slave's reset gives at once. The pins change
+  // half a nanosecond after each edge and the responses are read from the
+  // sampled copies, because one simulator runs a task that waits on an edge
+  // before the design's registers and another after them.
+  task automatic pipelined_cut(bit first_write, realtime cut_ns, output int first_response,
+                               output int second_response);
+    wait_all_ahb();
+    @(posedge hclk);
+    #0.5;
+    ahb_direct = 1'b1;
+    ahb_hsel   <= 1'b1;
+    ahb_haddr  <= first_write ? REG_BATCH_LATENCY : REG_STATUS;
+    ahb_htrans <= 2'd2;
+    ahb_hwrite <= first_write;
+    ahb_hsize  <= 3'd2;
+    fork
+      hreset_cut(cut_ns);
+    join_none
+    @(posedge hclk);
+    #0.5;
+    if (!hready_sampled)
+      fail("the slave was not ready for the first transfer of the pipelined pair");
+
+    // First transfer sampled, second held
+    ahb_hwdata <= first_write ? PIPELINED_DATA : 32'(stream_random.next());
+    ahb_haddr  <= REG_IRQ_ENABLE;
+    ahb_hwrite <= 1'b1;
+    do begin
+      @(posedge hclk);
+      #0.5;
+    end while (!hready_sampled);
+    first_response = hresp_sampled ? RESP_ERROR : RESP_OKAY;
+
+    // Second transfer sampled inside the reset
+    ahb_hwdata <= PIPELINED_ENABLE;
+    ahb_hsel   <= 1'b0;
+    ahb_htrans <= 2'd0;
+    ahb_hwrite <= 1'b0;
+    do begin
+      @(posedge hclk);
+      #0.5;
+    end while (!hready_sampled);
+    second_response = hresp_sampled ? RESP_ERROR : RESP_OKAY;
+    ahb_direct = 1'b0;
+  endtask
+
+  // hresetn is swept over the first 60 ns of a transfer that crosses to
+  // dsp_clk, once behind a BATCH_LATENCY write and once behind a STATUS
+  // read. Either may take effect once or not at all, and the IRQ_ENABLE
+  // write that the reset cuts off never does.
+  task automatic test_ahb_reset_pipeline();
+    logic [31:0] latency;
+    logic [31:0] enable;
+    logic [31:0] old_latency;
+    int          first_response;
+    int          second_response;
+    int          wrong;
+    int          taken;
+    bit          bad;
+    realtime     cut_ns;
+    string       what;
+    string       cuts;
+
+    release_resets();
+    check_reset_values("after power-on reset");
+    reg_write(REG_IRQ_ENABLE, ENABLE_KEPT);
+    for (int variant = 0; variant < 2; variant++) begin
+      what  = variant == 0 ? "BATCH_LATENCY write" : "STATUS read";
+      wrong = 0;
+      taken = 0;
+      cuts  = "";
+      for (int step = 0; step < CUT_STEPS; step++) begin
+        cut_ns = CUT_STEP_NS * (real'(step) + 0.5);
+
+        // Old value, also the last write's data ahead of the read
+        old_latency = 32'd40005 + 32'(32 * step);
+        reg_write(REG_BATCH_LATENCY, old_latency);
+
+        // Idle hclk cycles move the phase of dsp_clk against the sampling
+        // edge, since the sweep alone holds it nearly still.
+        wait_hclk_cycles(step % 4);
+        pipelined_cut(variant == 0, cut_ns, first_response, second_response);
+        wait (hresetn === 1'b1);
+        wait_hclk_cycles(4);
+        reg_read(REG_BATCH_LATENCY, latency);
+        reg_read(REG_IRQ_ENABLE, enable);
+        model.set_batch_latency(int'(latency[23:0]));
+
+        bad = 1'b0;
+        if (first_response != RESP_OKAY || second_response != RESP_OKAY) begin
+          fail($sformatf("responses %0d and %0d to a pipelined %s and IRQ_ENABLE write cut by hresetn at %0.3f ns",
+                         first_response, second_response, what, cut_ns));
+          bad = 1'b1;
+        end
+        if (latency !== old_latency && !(variant == 0 && latency === PIPELINED_DATA)) begin
+          fail($sformatf("BATCH_LATENCY reads %08h, expected %08h%s, after hresetn at %0.3f ns into a pipelined %s",
+                         latency, old_latency, variant == 0 ? " or 0099098b" : "", cut_ns, what));
+          bad = 1'b1;
+        end
+        if (enable !== ENABLE_KEPT) begin
+          fail($sformatf("IRQ_ENABLE reads %08h, expected %08h, after hresetn at %0.3f ns into a pipelined %s",
+                         enable, ENABLE_KEPT, cut_ns, what));
+          reg_write(REG_IRQ_ENABLE, ENABLE_KEPT);
+          bad = 1'b1;
+        end
+        taken += int'(latency === PIPELINED_DATA);
+        wrong += int'(bad);
+        if (bad)
+          cuts = {cuts, $sformatf(" %0.3f", cut_ns)};
+      end
+      note($sformatf("pipelined %s: %0d of %0d hresetn pulses went wrong, %0d writes took effect", what, wrong,
+                     CUT_STEPS, taken));
+      if (wrong > 0)
+        note($sformatf("pipelined %s: wrong at these ns after the sampling edge:%s", what, cuts));
+    end
+
+    // The slave serves as before.
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+    reg_write(REG_BATCH_LATENCY, BATCH_LATENCY_RST);
+    check_reset_values("after the pipelined transfers");
+    check_counters("after the pipelined transfers");
+  endtask
+
+  // ==========================================================================
+  // Window stored during a dispatch decision
+  // ==========================================================================
+
+  localparam int     STORE_FIRST = 14;
+  localparam int     STORE_LAST  = 49;
+  localparam int     STORE_STEP  = 5;
+  localparam longint HELD_LAST   = longint'(1) << 62;
+
+  logic [25:0] absolute_of [int];
+
+  function automatic void note_deadline(stream_item item);
+    foreach (model.table_entries[i])
+      if (model.table_entries[i].serial == item.serial)
+        absolute_of[item.id] = model.table_entries[i].absolute;
+  endfunction
+
+  // Estimates from result first on belong to one batch, in lane order.
+  function automatic void check_deadline_order(int first, string what, int ids [3]);
+    string       order;
+    string       name;
+    int          id;
+    int          previous;
+    logic [25:0] difference;
+    bit          sorted;
+    order    = "";
+    previous = -1;
+    sorted   = 1'b1;
+    for (int i = first; i < result_words.size(); i++) begin
+      if (result_words[i][63:62] != ST_ESTIMATE)
+        continue;
+      id = int'(result_words[i][61:54]);
+      name = id == ids[0] ? "P" : id == ids[1] ? "Q" : id == ids[2] ? "X" : $sformatf("id %0d", id);
+      order = {order, order == "" ? "" : ", ", name};
+      if (!absolute_of.exists(id)) begin
+        fail($sformatf("%s: estimate of id %0d, which the test did not announce", what, id));
+        continue;
+      end
+      if (previous >= 0) begin
+        difference = absolute_of[id] - absolute_of[previous];
+        sorted = sorted && signed'(difference) > 0;
+      end
+      previous = id;
+    end
+    if (order != "")
+      note($sformatf("%s: estimates left as (%s)", what, order));
+    if (!sorted)
+      fail($sformatf("%s: estimates left as (%s), not in deadline order (P and Q 600000, X 500000)", what, order));
+  endfunction
+
+  // Bursts P and Q are stored under CTRL.HOLD, and the window of X, with an
+  // earlier deadline, is held at its last beat. The write clearing CTRL.HOLD
+  // starts the decision, and the last beat is accepted a set number of
+  // cycles after the hclk edge that samples that write. X must lead the
+  // batch or wait for the next one.
+  task automatic test_store_during_decision();
+    int          ids [3];
+    stream_item  items [3];
+    stream_item  late_window;
+    logic [31:0] unused;
+    int          ticket;
+    int          response;
+    int          sampled;
+    int          failed_before;
+    int          first;
+    longint      edge_cycle;
+    string       what;
+
+    bring_up(TEMPLATES_PRELOADED, 1'b1);
+    for (int delay = STORE_FIRST; delay <= STORE_LAST; delay += STORE_STEP) begin
+      failed_before = failures;
+      what = $sformatf("last beat of X %0d cycles after the CTRL.HOLD write was sampled", delay);
+      for (int i = 0; i < 3; i++)
+        ids[i] = fresh_id();
+      items[0] = announce(ids[0], 600000);
+      void'(send_window(ids[0], null));
+      items[1] = announce(ids[1], 600000);
+      void'(send_window(ids[1], null));
+      items[2] = announce(ids[2], 500000);
+      late_window = send_window(ids[2], null);
+      late_window.last_at = HELD_LAST;
+      while (!(current == late_window && beat == N_POINTS - 1))
+        @(posedge dsp_clk);
+      foreach (items[i])
+        note_deadline(items[i]);
+
+      // The last batch over and its estimates taken
+      wait_status(32'h0070_0001, 32'h0, 40000, "the last batch to end and its estimates to leave");
+
+      // Decision started by the write, the last beat timed from its edge
+      sampled = ahb_sampled;
+      ticket = ahb_post(1'b1, REG_CTRL, 32'h0, RESP_OKAY);
+      while (ahb_sampled <= sampled)
+        @(posedge hclk);
+      edge_cycle = ahb_sampled_cycle[ticket];
+      late_window.last_at = edge_cycle + delay;
+      ahb_wait(ticket, unused, response);
+      wait_dispatched(2000);
+      reg_write(REG_CTRL, 32'h1);
+      wait_item(late_window, 1000);
+      if (late_window.last_beat_at != edge_cycle + delay)
+        fail($sformatf("%s: the beat came %0d cycles after it", what, late_window.last_beat_at - edge_cycle));
+
+      first = result_words.size();
+      wait_batch_end(40000);
+      wait_status(32'h0070_0001, 32'h0, 2000, "an empty FIFO");
+      check_deadline_order(first, what, ids);
+
+      // A dsp reset brings the model back in step after a wrong batch.
+      if (failures > failed_before) begin
+        @(posedge dsp_clk);
+        #1.0;
+        dsp_reset_pulse(160.0);
+        wait_dsp_ready();
+        power_up(1'b1);
+      end
+    end
+
+    // An X left for the next batch goes now.
+    first = result_words.size();
+    reg_write(REG_CTRL, 32'h0);
+    wait_drained(60000);
+    check_deadline_order(first, "the last batch", ids);
+    check_counters("after the decisions");
+    check_outcomes(1'b1);
+  endtask
+
+  // ==========================================================================
+  // Missed reports under a saturating stream
+  // ==========================================================================
+
+  localparam int SATURATED_BURSTS = 28;
+  localparam int SATURATED_AHEAD  = DESC_DEPTH - 8;
+  localparam int LATE_ALONE       = 23;
+  localparam int STORED_AFTER     = 18;
+  localparam int SLOT_WAIT        = 100;
+
+  function automatic burst_entry model_entry(int serial);
+    foreach (model.table_entries[i])
+      if (model.table_entries[i].serial == serial)
+        return model.table_entries[i];
+    return null;
+  endfunction
+
+  // Window of the first transfer still waiting in the stream, if any
+  function automatic stream_item waiting_window();
+    if (current != null && current.kind == ITEM_WINDOW && beat == 0)
+      return current;
+    foreach (stream_queue[i])
+      if (stream_queue[i].kind == ITEM_WINDOW)
+        return stream_queue[i];
+    return null;
+  endfunction
+
+  stream_item slot_waiter;
+  longint     slot_report_cycle;
+
+  // The window held back by full slots until the burst's report
+  task automatic watch_slot(int serial);
+    slot_waiter = null;
+    slot_report_cycle = -1;
+    while (!model.delivered[serial]) begin
+      if (!s_axis_tready)
+        slot_waiter = waiting_window();
+      @(posedge dsp_clk);
+    end
+    slot_report_cycle = dsp_cycle;
+  endtask
+
+  // Announcements run SATURATED_AHEAD ahead of the windows, which follow
+  // each other as s_axis_tready allows, all with the same samples, so that
+  // every batch holds four bursts. Two announcements with deadline 0 enter
+  // at the third batch's read-out: one whose window never comes, and one
+  // sent just before its window, which a freed slot takes at once. Each
+  // report must come within the bound, and no decision may start while
+  // one waits.
+  //
+  // Where free entries are taken lowest first, the two go to table entries
+  // 8 and 11. A design whose short spans with an unreserved FIFO place fall
+  // on the same table indices in every batch may never visit those.
+  task automatic test_expiry_saturated();
+    burst_window window;
+    int          ids [SATURATED_BURSTS];
+    stream_item  announced [SATURATED_BURSTS];
+    stream_item  late [2];
+    stream_item  stored_window;
+    string       late_name [2];
+    longint      since [2];
+    bit          settled [2];
+    burst_entry  entry;
+    int          ahead;
+    logic [31:0] value;
+    longint      waited;
+    int          errors_before;
+    bit          status_failed;
+
+    window = new();
+    window.samples = new();
+    for (int p = 0; p < SATURATED_BURSTS; p++)
+      ids[p] = fresh_id();
+    bring_up(TEMPLATES_PRELOADED, 1'b1);
+
+    // Load
+    for (int p = 0; p < SATURATED_AHEAD; p++)
+      announced[p] = announce(ids[p], 3000000);
+    for (int p = 0; p < SATURATED_BURSTS; p++) begin
+      if (p != LATE_ALONE)
+        void'(send_window(ids[p], window));
+      if (p == STORED_AFTER) begin
+        late[1] = announce(fresh_id(), 0);
+        stored_window = send_window(late[1].id, window);
+      end
+      ahead = p + SATURATED_AHEAD;
+      if (ahead < SATURATED_BURSTS && p != LATE_ALONE)
+        announced[ahead] = announce(ids[ahead], ahead == LATE_ALONE ? 0 : 3000000);
+    end
+    late[0] = announced[LATE_ALONE];
+    late_name = '{"without a window", "with its window"};
+    wait_stored(SLOTS, 20000);
+    reg_write(REG_CTRL, 32'h0);
+
+    // Expiry of the first, and window end of the second
+    wait_item(late[0], 100000);
+    entry = model_entry(late[0].serial);
+    since[0] = entry != null && entry.expired ? entry.expired_at : model.now;
+    wait_item(stored_window, 5000);
+    entry = model_entry(late[1].serial);
+    since[1] = entry != null && entry.expired ? entry.expired_at : model.now;
+    if (entry != null && entry.stored_at > since[1])
+      since[1] = entry.stored_at;
+
+    // Both reports, with STATUS read for a decision that starts before them
+    fork
+      watch_slot(late[1].serial);
+    join_none
+    settled = '{1'b0, 1'b0};
+    status_failed = 1'b0;
+    while (!(settled[0] && settled[1])) begin
+      errors_before = failures;
+      if (status_failed)
+        wait_dsp_cycles(100);
+      else
+        read_status(value);
+
+      // After the first wrong STATUS the reads would only repeat it.
+      status_failed = status_failed || failures > errors_before;
+      foreach (late[k]) begin
+        if (settled[k])
+          continue;
+        if (model.delivered[late[k].serial]) begin
+          waited = model.delivered_at[late[k].serial] - since[k];
+          note($sformatf("id %0d %s: report %0d cycles after it expired or its window ended", late[k].id,
+                         late_name[k], waited));
+          if (waited > REPORT_LATEST + REPORT_TAKEN)
+            fail($sformatf("the report of id %0d %s came %0d cycles after it expired or its window ended, %s %0d",
+                           late[k].id, late_name[k], waited, "over the bound of", REPORT_LATEST));
+          settled[k] = 1'b1;
+        end else if (model.now - since[k] > REPORT_LATEST + 2000) begin
+          // Noted too, since earlier errors may have used up the printed ones
+          waited = model.now - since[k];
+          note($sformatf("id %0d %s: no report %0d cycles after it expired or its window ended", late[k].id,
+                         late_name[k], waited));
+          fail($sformatf("id %0d %s has no report %0d cycles after it expired or its window ended, %s %0d",
+                         late[k].id, late_name[k], waited, "over the bound of", REPORT_LATEST));
+          settled[k] = 1'b1;
+        end
+      end
+    end
+
+    // The reported window's slot goes to the next window at once. The slot
+    // is freed when the report is written, a few cycles before it is taken.
+    if (slot_report_cycle >= 0) begin
+      if (slot_waiter == null ||
+          slot_waiter.first_beat_at > 0 && slot_waiter.first_beat_at < slot_report_cycle - 8) begin
+        fail("no window waited for a slot when the stored late burst was reported, so its slot went unchecked");
+      end else begin
+        wait_dsp_cycles(SLOT_WAIT);
+        if (slot_waiter.first_beat_at == 0)
+          fail($sformatf("the next window did not start within %0d cycles of the report of id %0d, %s",
+                         SLOT_WAIT, late[1].id, "so its slot was kept"));
+        else
+          note($sformatf("the next window started %0d cycles after the report of id %0d",
+                         slot_waiter.first_beat_at - slot_report_cycle, late[1].id));
+      end
+    end
+    check_outcomes(1'b0);
+  endtask
+
+  // ==========================================================================
   // Lane power cycle, for the project's own four-state test
   // ==========================================================================
 
@@ -1556,17 +2007,20 @@
     case (name)
       "workload":    test_workload();
       "ready_stall": test_ready_stall();
-      "decision_reject": test_decision_reject();
+      "decision_reject": begin test_decision_reject(); restart(); test_store_during_decision(); end
       "order_drop":  test_order_drop();
-      "deadlines":   test_deadlines();
+      "deadlines":   begin test_deadlines(); restart(); test_expiry_saturated(); end
       "dsp_reset":   test_dsp_reset();
-      "ahb_reset":   test_ahb_reset();
+      "ahb_reset":   begin test_ahb_reset(); restart(); test_ahb_reset_pipeline(); end
       "mbist":       test_mbist();
       "lanes_off":   test_lanes_off();
       "template":    test_template();
       "levels":      test_levels();
       "floor":       test_floor();
       "floor_register": test_floor_register();
+      "ahb_reset_pipeline": test_ahb_reset_pipeline();
+      "store_during_decision": test_store_during_decision();
+      "expiry_saturated": test_expiry_saturated();
       "power_cycle": test_power_cycle();
       "wrap":        test_wrap();
       default:       fail({"unknown test ", name});
