@@ -1467,15 +1467,18 @@
   localparam int          CUT_STEPS        = 240;
   localparam real         CUT_STEP_NS      = 0.25;
 
-  // hresetn at its minimum length, asserted cut_ns after the next hclk edge
+  // hresetn at its minimum length, asserted cut_ns after the next hclk edge.
+  // The task pauses for a moment after the assertion, because one simulator
+  // otherwise applies it to the design only at the next hclk edge.
   task automatic hreset_cut(realtime cut_ns);
     @(posedge hclk);
     #(cut_ns);
     hresetn = 1'b0;
+    #0.01;
     hreset_pulses++;
     hreset_length = 0;
     fork
-      #(8.0 * hclk_period) hresetn = 1'b1;
+      #(8.0 * hclk_period - 0.01) hresetn = 1'b1;
       while (!hresetn) begin
         @(posedge hclk or posedge hresetn);
         if (!hresetn)
@@ -1499,8 +1502,8 @@
   // transfer's sampling edge on, and each phase ends at an edge with
   // ahb_hready high, which the slave's reset gives at once. The pins change
   // half a nanosecond after each edge and the responses are read from the
-  // sampled copies, because one simulator runs a task that waits on an edge
-  // before the design's registers and another after them.
+  // sampled copies, because simulators differ in whether a task waiting on
+  // an edge runs before or after the design's registers at that edge.
   task automatic pipelined_cut(bit first_write, realtime cut_ns, output int first_response,
                                output int second_response);
     wait_all_ahb();
