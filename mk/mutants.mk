@@ -24,7 +24,7 @@ MUTANT_RTL_pick_readout            := $(MUTANT_PKG) rtl/common/clock_gate.sv rtl
                                       rtl/top/readout.sv tests/mutants/pick_readout.sv
 MUTANT_RTL_template_pass           := $(MUTANT_PKG) rtl/common/clock_gate.sv rtl/top/batch_seq.sv \
                                       rtl/top/tpl_bcast.sv rtl/top/dsp_regs.sv rtl/top/iso_clamp.sv \
-                                      rtl/top/lane_port.sv tests/mutants/template_pass.sv
+                                      rtl/top/lane_port.sv rtl/top/level_floor.sv tests/mutants/template_pass.sv
 MUTANT_RTL_bist_held_reset         := $(MUTANT_RTL_lane_bist) tests/mutants/reset_hold.sv \
                                       tests/mutants/bist_held_reset.sv
 MUTANT_RTL_peak_held_reset         := rtl/common/clock_gate.sv rtl/lane/peak_tracker.sv \

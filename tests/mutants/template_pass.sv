@@ -179,6 +179,30 @@ module template_pass
     .bcast_data  (bcast_data)
   );
 
+  // Level floor of the register block's response, as at the top. The
+  // harness has no FIFO, so the compare sees a plain estimate of level 0.
+  logic       rsp_error_next;
+  logic [5:0] rsp_rdata_next;
+  logic       rsp_error_floor;
+  logic [5:0] rsp_rdata_floor;
+  logic [1:0] status_floor;
+
+  level_floor u_floor (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .req_valid          (req_valid),
+    .req_write          (req_write),
+    .req_addr           (req_addr),
+    .req_wdata          (req_wdata[5:0]),
+    .rsp_error_next     (rsp_error_next),
+    .rsp_rdata_next     (rsp_rdata_next),
+    .rsp_error_floor    (rsp_error_floor),
+    .rsp_rdata_floor    (rsp_rdata_floor),
+    .write_status       (2'b00),
+    .write_level        (6'd0),
+    .write_status_floor (status_floor)
+  );
+
   dsp_regs u_regs (
     .clk            (clk),
     .rst_n          (rst_n),
@@ -190,6 +214,10 @@ module template_pass
     .rsp_valid      (rsp_valid),
     .rsp_error      (rsp_error),
     .rsp_rdata      (rsp_rdata),
+    .rsp_error_next  (rsp_error_next),
+    .rsp_rdata_next  (rsp_rdata_next),
+    .rsp_error_floor (rsp_error_floor),
+    .rsp_rdata_floor (rsp_rdata_floor),
     .irq_dsp        (irq_dsp),
     .ctrl_hold      (ctrl_hold),
     .ctrl_tpl_load  (ctrl_tpl_load),
