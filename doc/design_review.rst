@@ -668,7 +668,10 @@ worked the spare counts and distances, the tie loads, scan, clock and reset
 of the spare flops, the ECO's logic on the base's timing at 125 MHz, the
 AHB behaviour of 0x0138 and the metal-only rules through the plan, and
 found the seven faults T1 to T7. The findings S1 to S5 of the
-architecture's own review of the release are listed with them.
+architecture's own review of the release are listed with them. The
+covers named ``signoff/pending`` refer to that list at commit
+``2348f49``; from release 2.2 on the level floor is built from the RTL,
+and the ECO top is no longer signed off.
 
 .. list-table:: Spare cell and ECO review findings
    :header-rows: 1

@@ -2,6 +2,79 @@
 .. release_notes.rst : releases of the block
 .. ==========================================================================
 
+Stawell-PTE release 2.2
+=======================
+
+1. Release
+----------
+
+Release 2.2 of ``stawell`` carries the level floor of release 2.1's ECO
+top in its RTL, repairs three faults of the top's control logic that every
+earlier release has, and is laid out again from the RTL with the spare
+modules of release 2.1 (specification, section 15). The lane is release
+2.1's, unchanged. ``make signoff`` builds both levels from the RTL, runs
+the sign-off of the lane and the top at 115 and 125 MHz and every own
+check, and ``make handoff`` builds the set from the top.
+
+Run 69, ``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout, gave
+SIGNOFF PASS for the lane and the top at both grades, with every own
+check passing. The release runs (``signoff run --release``) of release
+2.2 have not been made.
+
+2. Changes since release 2.1
+----------------------------
+
+*For the chip.* ``LEVEL_FLOOR`` (0x0138) and status 3 behave as in release
+2.1's ECO top (interface specification, sections 5.4, 6 and 8.1). Ports,
+modes, memories, partitions, outline, pin order and pin positions are
+those of release 2.0.
+
+*Repairs.* Each repair restores a rule of the interface specification.
+
+- An access to a ``dsp_clk`` register or template that an ``hresetn``
+  reset cuts takes effect once, with its own address, direction and data,
+  or not at all (section 3).
+- A dispatch decision selects only among the entries that were eligible
+  when its first pass visited them, so the earliest deadline of a batch is
+  always in lane 0 and estimates leave in deadline order (sections 5.2 and
+  5.4). A burst stored after that visit waits for the next batch.
+- No decision starts while an expired entry waits for its report, unless
+  its window is being written. With ``m_est_ready`` high the report enters
+  the FIFO at most 34,200 cycles after the expiry or the window's end
+  (section 5.1).
+
+*Layout.* The repair stage mends electrical misses that remain on the
+extracted wires in a second round, and the clamp enable tree removes
+synthesis's fanout buffers in rounds. The two-cycle paths of release
+2.1's ECO are not used.
+
+3. Figures
+----------
+
+The figures of release 2.2 are given below against release 2.1's base.
+
+.. table:: Release 2.2 (run 69) against the release 2.1 base (run 63)
+
+   ================================= ================= =================
+   figure                            2.1 base          2.2
+   ================================= ================= =================
+   top setup, 115 / 125 MHz          +1.175 / +0.580   +0.965 / +0.430
+   top hold, fast corner             +0.033            +0.027
+   lane setup, 115 / 125 MHz         +1.373 / +0.699   as 2.1
+   lane hold                         +0.032            as 2.1
+   power at 125 MHz, top with lanes  115.25 mW         115.64 mW
+   placed cells, block               92,865            92,848
+   ================================= ================= =================
+
+4. Known limits
+---------------
+
+Those of release 2.1's base stand, except the three faults, which are
+repaired. The integration notes give a ``POWER`` write behind another
+``dsp_clk`` register access a bound of 9 ``hclk`` cycles that rests on a
+reading of the RTL for a pipelined master; the runs placed the address
+phase one cycle later and saw at most 8.
+
 Stawell-PTE release 2.1
 =======================
 
@@ -20,12 +93,12 @@ configurations (the lane, the base top and the ECO top, each at 115 and
 Run 63, ``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout, gave
 SIGNOFF PASS for the lane and the base top at 115 and 125 MHz, with every
 own check of both levels passing, and SIGNOFF OPEN for the ECO top at
-both grades, whose failing items all stand in ``signoff/pending``. The
+both grades, whose failing items all stood in ``signoff/pending``. The
 release runs of the lane and the base top are recorded in the README and
 in ``runs/release_2_1.rst``.
 
-Every miss of the ECO top stands in ``signoff/pending`` with its figure.
-The misses are setup from ``est_valid`` to the FIFO's status bits through
+Every miss of the ECO top stood in ``signoff/pending`` with its figure,
+at commit ``2348f49``. The misses are setup from ``est_valid`` to the FIFO's status bits through
 the spare compare, and slew on the long nets driven by size-1 spares. The
 spare module and its distribution rule were fixed before the ECO was
 planned and were not changed for it. While the ECO top is not signed off, release 2.0

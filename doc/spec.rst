@@ -1651,8 +1651,9 @@ timing and transition limits. The ECO's nets between spare modules run
 driven by size-1 spares except where one of the eight free ``buf_4`` near
 a driver takes the net. ``est_valid`` reaches the FIFO's status bits
 through the compare in one cycle (design review, T2), which the two-cycle
-exception does not cover. The misses stand in ``signoff/pending`` with
-their figures, and release 2.0 stays the released block. The spare module
+exception does not cover. The misses stood in ``signoff/pending`` at
+commit ``2348f49`` with their figures, and release 2.0 stayed the released
+block. The spare module
 and rule are not changed for this ECO. A later ECO of this kind needs
 spares nearer the logic that it changes, or a buffer in each module
 beside the gates.
@@ -1671,11 +1672,11 @@ the lane is release 2.1's lane, unchanged.
 ~~~~~~~~~~~~~~~~
 
 The module ``level_floor`` and the register block's decode of 0x0138 are
-those of section 14.6. Synthesized with the rest of the top, the compare
-stands beside the FIFO, so the paths from the level's sources to the
-FIFO's status bits are one-cycle paths like every other. The two-cycle
-paths of release 2.1's ECO constraints and the proof behind them are not
-used.
+those of section 14.6. Synthesized and placed with the rest of the top,
+the paths from the level's sources to the FIFO's status bits are one-cycle
+paths like every other, in the level path class of section 14.7. The
+two-cycle paths of release 2.1's ECO constraints and the proof behind them
+are not used.
 
 15.2 Repairs
 ~~~~~~~~~~~~

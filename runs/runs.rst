@@ -71,6 +71,9 @@ SRAMs and lanes included.
    E3    top    floor ECO    -4.150   --       +0.121   0         0     --         release 2.1, run E3
    E5    top    floor ECO    -2.279   --       +0.160   0         0     --         release 2.1, run E5
    E6    top    floor ECO    -2.443   --       +0.160   0         0     --         release 2.1, run E6
+   65    lane   GDS, spares  +0.658   0.000    +0.031   0         0     443,220    release 2.2, run 65
+   65    top    GDS, spares  +0.404   0.000    +0.031   0         0     4,117,521  release 2.2, run 65
+   67    top    GDS, spares  +0.397   0.000    +0.031   0         0     4,117,543  release 2.2, run 67
    ===== ====== ============ ======== ======== ======== ========= ===== ========== ==============================
 
 Run 5 is a clean rebuild of both levels by ``make signoff``, which gave
@@ -209,6 +212,17 @@ own, with nine bench runs.
    64    lane   all, release     +0.699    +0.032    0     0.060  PASS (125 MHz)
    64    top    all, release     +1.175    +0.033    0     0.545  FAIL (faults without needs), 115 MHz
    64    top    all, release     +0.580    +0.033    0     0.590  FAIL (faults without needs), 125 MHz
+   66    lane   all              +1.373    +0.032    0     0.056  PASS (115 MHz)
+   66    lane   all              +0.699    +0.032    0     0.060  PASS (125 MHz)
+   66    top    all              --        --        --    --     FAIL (electrical), stopped
+   68    top    all              +0.965    +0.027    0     0.570  FAIL (faults, record), 115 MHz
+   68    top    all              +0.430    +0.027    0     0.616  FAIL (faults, record), 125 MHz
+   69    lane   all, recorded    +1.373    +0.032    0     0.056  PASS (115 MHz)
+   69    lane   all, recorded    +0.699    +0.032    0     0.060  PASS (125 MHz)
+   69    top    all, recorded    +0.965    +0.027    0     0.570  PASS (115 MHz)
+   69    top    all, recorded    +0.430    +0.027    0     0.616  PASS (125 MHz)
+   70    top    lock, design,    --        --        --    --     all passed, both grades
+                bench
    ===== ====== ================ ========= ========= ===== ====== ==================================
 
 Runs 22 to 40 are those of release 1.2, recorded in "Clock trees and
@@ -255,4 +269,14 @@ signoff SIGNOFF_FLAGS=--record`` in a clean checkout (commits ``33ce9af``
 and ``10453fb``), whose layouts equal runs 59 and E6 byte for byte, and
 run 64 is ``signoff run --release`` of the configurations on run 63's
 layout.
+
+Runs 65 to 70 are those of release 2.2, recorded in "Release 2.2"
+(``runs/release_2_2.rst``). Runs 65 and 67 are the development layouts,
+66 and 68 development sign-offs, each in a folder of its own. Run 69 is
+``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout: its layouts
+were built at commit ``c99b21c`` in an empty build folder, equal to the
+lane of run 65 and the top of run 67 byte for byte, and its sign-off and checks ran at commit
+``f25bfe0``, which changes only the testbench, the bench file lists and
+scripts that no layout stage reads. Run 70 is the bench part of sign-off
+(``--only lock,design,bench``) at both grades at commit ``b72ee65``.
 

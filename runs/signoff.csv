@@ -5,19 +5,19 @@ stawell,bench_power_heavy_end_ns,673853
 stawell,bench_power_heavy_start_ns,669588
 stawell,bench_power_load_end_ns,919313
 stawell,bench_power_load_start_ns,915050
-stawell,cell_area_um2,570456
+stawell,cell_area_um2,569747
 stawell,core_area_um2,5.18419e+06
 stawell,die_area_um2,5.46965e+06
-stawell,excepted_endpoints,10434
+stawell,excepted_endpoints,10516
 stawell,exceptions,10
-stawell,hold_slack_ns,0.032748
+stawell,hold_slack_ns,0.026575
 stawell,max_delays_ns,16.19
 stawell,period_ns,8.695
-stawell,power_mw,105.859
-stawell,setup_slack_ns,1.17521
-stawell,synth_cells,17356
-stawell,timed_endpoints,66908
-stawell,wire_length_um,3.40669e+06
+stawell,power_mw,106.222
+stawell,setup_slack_ns,0.965421
+stawell,synth_cells,17544
+stawell,timed_endpoints,67170
+stawell,wire_length_um,3.47905e+06
 stawell-eco,bench_burst_interval_cycles,8350
 stawell-eco,bench_lane_cycles,33234
 stawell-eco,bench_power_heavy_end_ns,673853
@@ -43,19 +43,19 @@ stawell_125,bench_power_heavy_end_ns,620293
 stawell_125,bench_power_heavy_start_ns,616308
 stawell_125,bench_power_load_end_ns,846213
 stawell_125,bench_power_load_start_ns,842228
-stawell_125,cell_area_um2,570456
+stawell_125,cell_area_um2,569747
 stawell_125,core_area_um2,5.18419e+06
 stawell_125,die_area_um2,5.46965e+06
-stawell_125,excepted_endpoints,10434
+stawell_125,excepted_endpoints,10516
 stawell_125,exceptions,10
-stawell_125,hold_slack_ns,0.032748
+stawell_125,hold_slack_ns,0.026575
 stawell_125,max_delays_ns,14.8
 stawell_125,period_ns,8
-stawell_125,power_mw,115.255
-stawell_125,setup_slack_ns,0.580388
-stawell_125,synth_cells,17356
-stawell_125,timed_endpoints,66908
-stawell_125,wire_length_um,3.40669e+06
+stawell_125,power_mw,115.635
+stawell_125,setup_slack_ns,0.430421
+stawell_125,synth_cells,17544
+stawell_125,timed_endpoints,67170
+stawell_125,wire_length_um,3.47905e+06
 stawell_eco,bench_burst_interval_cycles,8350
 stawell_eco,bench_lane_cycles,33234
 stawell_eco,bench_power_heavy_end_ns,673853
